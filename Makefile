@@ -1,0 +1,35 @@
+# Dalhousie-BFM build
+
+SHELL := /bin/bash
+PYTHON ?= python3
+SIGNOFF ?= signoff
+CONFIG := signoff/bfm.toml
+BUILD := build
+
+.PHONY: all check model-test cases cases-check bench early-check signoff help
+
+all: check
+
+help:
+	@echo "make check      model tests, bench, mutants, flow to placement, early sign-off, floorplan check"
+	@echo "make signoff    whole flow to GDS and a full sign-off run"
+
+# Reference model
+model-test:
+	$(PYTHON) -m pytest -q model
+
+cases:
+	$(PYTHON) model/gen_cases.py
+
+# Regenerate the vectors and insist they match the committed ones
+cases-check:
+	$(PYTHON) model/gen_cases.py --out $(BUILD)/cases
+	diff -r -x README.rst tests/cases $(BUILD)/cases
+
+# Function checks on the sources
+bench:
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants --out $(BUILD)/signoff/function
+
+include flow/flow.mk
+
+check: model-test cases-check bench place early-check floorplan-check
