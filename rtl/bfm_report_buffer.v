@@ -1,3 +1,5 @@
+// Report buffer macro
+
 module bfm_report_buffer (
     input  wire        clk,
     input  wire        we,
@@ -7,4 +9,17 @@ module bfm_report_buffer (
     input  wire [6:0]  raddr,
     output wire [63:0] rdata
 );
+
+    fakeregfile_128x64 u_macro (
+        .wclk      (clk),
+        .wen_in    (we),
+        .waddr_in  (waddr),
+        .wdata_in  (wdata),
+        .wmask_in  ({64{1'b1}}),
+        .rclk      (clk),
+        .ren_in    (re),
+        .raddr_in  (raddr),
+        .rdata_out (rdata)
+    );
+
 endmodule
