@@ -1,0 +1,254 @@
+# Floorplan check
+
+source flow/settings.tcl
+set odb [expr {[info exists ::env(PLACE_ODB)] ? $::env(PLACE_ODB) : "$build/place.odb"}]
+set planned [expr {[info exists ::env(FLOORPLAN_ENV)] ? $::env(FLOORPLAN_ENV) : "$build/floorplan.env"}]
+read_db $odb
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set failures 0
+puts "check_floorplan: $odb"
+
+proc fail {message} {
+    puts "  FAIL $message"
+    incr ::failures
+}
+
+proc um {value} {
+    return [expr {double($value) / $::dbu}]
+}
+
+# Read the floorplan record
+set record [open $planned]
+set settings [dict create {*}[read $record]]
+close $record
+
+# Utilization at the floorplan: synthesized cells and macros over the core
+set core [$block getCoreArea]
+set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
+set start [expr {100 * ([dict get $settings cell_area] + [dict get $settings macro_area]) / $core_area}]
+puts [format "  utilization at the floorplan %.2f%%" $start]
+if {abs($start - 100 * $utilization) > 1.0} {
+    fail [format "utilization %.2f%% is not %.0f%% +/- 1" $start [expr {100 * $utilization}]]
+}
+
+# Macros: placed, on grid, inside the core, apart
+set grid [[ord::get_db_tech] getManufacturingGrid]
+set macros {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        lappend macros $inst
+    }
+}
+if {[llength $macros] != 10} {
+    fail "[llength $macros] macros, expected 10"
+}
+foreach inst $macros {
+    set name [$inst getName]
+    set box [$inst getBBox]
+    if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
+        fail "$name is not fixed"
+    }
+    if {[$box xMin] % $grid || [$box yMin] % $grid} {
+        fail "$name is off the manufacturing grid"
+    }
+    if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+        fail "$name lies outside the core"
+    }
+    foreach other $macros {
+        if {$other eq $inst} {
+            continue
+        }
+        set obox [$other getBBox]
+        if {[$box xMin] < [$obox xMax] && [$obox xMin] < [$box xMax] && [$box yMin] < [$obox yMax] && [$obox yMin] < [$box yMax]} {
+            fail "$name overlaps [$other getName]"
+        }
+    }
+}
+
+# Orientation and channel: pins on the west edge in R0 and on the east edge in MY
+set channel_min [expr {round(15.0 * $dbu)}]
+foreach inst $macros {
+    set name [$inst getName]
+    set box [$inst getBBox]
+    set orient [$inst getOrient]
+    switch $orient {
+        R0 {set x0 [expr {[$box xMin] - $channel_min}]; set x1 [$box xMin]}
+        MY {set x0 [$box xMax]; set x1 [expr {[$box xMax] + $channel_min}]}
+        default {fail "$name stands $orient, expected R0 or MY"; continue}
+    }
+    if {[[$inst getMaster] getName] eq "fakeregfile_128x64" && $orient ne "R0"} {
+        fail "report buffer stands $orient, expected R0"
+    }
+    if {$x0 < [$core xMin] || $x1 > [$core xMax]} {
+        fail "$name faces the core edge closer than 15 um"
+    }
+    foreach other $macros {
+        set obox [$other getBBox]
+        if {$other ne $inst && $x0 < [$obox xMax] && [$obox xMin] < $x1 && [$box yMin] < [$obox yMax] && [$obox yMin] < [$box yMax]} {
+            fail "$name faces [$other getName] across less than 15 um"
+        }
+    }
+}
+
+# Halos: no standard cell within the halo of a macro
+set halo_dbu [expr {round([dict get $settings halo] * $dbu)}]
+set intruders 0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || ![$inst isPlaced]} {
+        continue
+    }
+    set box [$inst getBBox]
+    foreach macro $macros {
+        set mbox [$macro getBBox]
+        if {[$box xMin] < [$mbox xMax] + $halo_dbu && [$mbox xMin] - $halo_dbu < [$box xMax] &&
+            [$box yMin] < [$mbox yMax] + $halo_dbu && [$mbox yMin] - $halo_dbu < [$box yMax]} {
+            incr intruders
+            if {$intruders <= 5} {
+                fail "[$inst getName] lies within the halo of [$macro getName]"
+            }
+        }
+    }
+}
+
+# Rows: none shorter than a tap needs
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[um [$box dx]] < $row_min} {
+        fail [format "row %s is %.2f um long" [$row getName] [um [$box dx]]]
+    }
+}
+
+# Ports on their edges
+set die [$block getDieArea]
+set die_width [um [$die dx]]
+set die_height [um [$die dy]]
+proc port_place {bterm} {
+    foreach pin [$bterm getBPins] {
+        foreach box [$pin getBoxes] {
+            set x [um [expr {([$box xMin] + [$box xMax]) / 2}]]
+            set y [um [expr {([$box yMin] + [$box yMax]) / 2}]]
+            return [list $x $y [[$box getTechLayer] getName]]
+        }
+    }
+    return {}
+}
+set edges {
+    {mac_desc_*} top 0.0 0.5
+    {mac_rx_*} top 0.25 0.75
+    {pc_*} right 0.0 1.0
+    {reg_*} bottom 0.0 1.0
+    {clk_reg} bottom 0.0 1.0
+    {rst_reg_n} bottom 0.0 1.0
+    {scan_*} left 0.0 1.0
+    {test_mode} left 0.0 1.0
+}
+set signal_layers {M1 M2 M3 M4 M5 M6 M7}
+foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    set place [port_place $bterm]
+    if {$place eq ""} {
+        if {[$bterm getSigType] ni {POWER GROUND}} {
+            fail "port $name is not placed"
+        }
+        continue
+    }
+    lassign $place x y layer
+    if {[$bterm getSigType] in {POWER GROUND}} {
+        if {$layer ni $supply_layers} {
+            fail "supply pin $name is on $layer"
+        }
+        continue
+    }
+    if {$layer ni $signal_layers} {
+        fail "port $name is on $layer, above M7"
+    }
+    set at [expr {$y >= $die_height - 0.5 ? "top" : $y <= 0.5 ? "bottom" : $x <= 0.5 ? "left" : $x >= $die_width - 0.5 ? "right" : "inside"}]
+    if {$name eq "clk_core"} {
+        if {$x > 5.0 || $y > 5.0} {
+            fail [format "clk_core at %.2f %.2f is not at the southwest corner" $x $y]
+        }
+        continue
+    }
+    foreach {pattern edge lo hi} $edges {
+        if {[string match $pattern $name]} {
+            set along [expr {$edge in {top bottom} ? $x / $die_width : $y / $die_height}]
+            if {$at ne $edge || $along < $lo || $along > $hi} {
+                fail [format "port %s at %.2f %.2f, expected the %s edge from %.0f%% to %.0f%%" $name $x $y $edge [expr {100 * $lo}] [expr {100 * $hi}]]
+            }
+            break
+        }
+    }
+}
+
+# Supply wires: rails on M1 and M2, straps on M8 and M9, via stacks between
+set strap_layers {}
+foreach name {VDD VSS} {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+        fail "no $name net"
+        continue
+    }
+    foreach swire [$net getSWires] {
+        foreach box [$swire getWires] {
+            if {[$box isVia]} {
+                continue
+            }
+            set layer [[$box getTechLayer] getName]
+            if {$layer in {M1 M2}} {
+                continue
+            }
+            # Stacked vias leave pads on the layers between
+            if {$layer ni $supply_layers} {
+                if {[um [$box getDX]] > 2 * $strap_width || [um [$box getDY]] > 2 * $strap_width} {
+                    fail [format "%s has a strap on %s at %.2f %.2f" $name $layer [um [$box xMin]] [um [$box yMin]]]
+                }
+                continue
+            }
+            if {$layer eq "M9"} {
+                dict lappend strap_layers $name [list [$box xMin] [$box xMax]]
+            }
+        }
+    }
+}
+
+# Every store column has a VDD and a VSS strap over it
+foreach inst $macros {
+    if {[[$inst getMaster] getName] ne "fakeram_256x64"} {
+        continue
+    }
+    set box [$inst getBBox]
+    foreach name {VDD VSS} {
+        set over 0
+        foreach span [expr {[dict exists $strap_layers $name] ? [dict get $strap_layers $name] : {}}] {
+            lassign $span x0 x1
+            if {$x0 >= [$box xMin] && $x1 <= [$box xMax]} {
+                set over 1
+            }
+        }
+        if {!$over} {
+            fail "no $name strap on M9 over [$inst getName]"
+        }
+    }
+}
+
+# Scan chains are checked once they are stitched
+set stitched 0
+foreach bterm [$block getBTerms] {
+    if {[string match scan_out* [$bterm getName]]} {
+        set net [$bterm getNet]
+        foreach iterm [expr {$net eq "NULL" ? {} : [$net getITerms]}] {
+            if {[string match SDFH* [[[$iterm getInst] getMaster] getName]]} {
+                set stitched 1
+            }
+        }
+    }
+}
+puts "  scan chains: [expr {$stitched ? "stitched, not yet judged here" : "not stitched yet"}]"
+
+if {$failures} {
+    puts "check_floorplan: FAIL ($failures)"
+    exit 1
+}
+puts "check_floorplan: PASS"
