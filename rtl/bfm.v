@@ -302,7 +302,8 @@ module bfm #(
     generate
         for (engine = 0; engine < ENGINES; engine = engine + 1) begin : g_engine
             bfm_givens #(
-                .INDEX (engine)
+                .INDEX   (engine),
+                .ENGINES (ENGINES)
             ) u_givens (
                 .clk        (clk_core),
                 .rst        (core_rst),
