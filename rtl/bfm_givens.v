@@ -40,6 +40,7 @@ module bfm_givens #(
     end
 
     // track context states and result order
+    integer    slot;
     reg  [3:0] busy;
     reg  [3:0] running;
     reg  [7:0] order;
@@ -60,15 +61,17 @@ module bfm_givens #(
             busy <= 4'd0;
             running <= 4'd0;
         end else begin
-            if (accept) begin
-                busy[quarter] <= 1'b1;
-                running[quarter] <= 1'b1;
-            end
-            if (take) begin
-                busy[head] <= 1'b0;
-            end
-            if (finish) begin
-                running[finish_context] <= 1'b0;
+            for (slot = 0; slot < 4; slot = slot + 1) begin
+                if (accept && quarter == slot[1:0]) begin
+                    busy[slot] <= 1'b1;
+                    running[slot] <= 1'b1;
+                end
+                if (take && head == slot[1:0]) begin
+                    busy[slot] <= 1'b0;
+                end
+                if (finish && finish_context == slot[1:0]) begin
+                    running[slot] <= 1'b0;
+                end
             end
         end
     end
@@ -79,8 +82,12 @@ module bfm_givens #(
             order_head <= 2'd0;
             order_tail <= 2'd0;
         end else begin
+            for (slot = 0; slot < 4; slot = slot + 1) begin
+                if (accept && order_tail == slot[1:0]) begin
+                    order[2*slot +: 2] <= quarter;
+                end
+            end
             if (accept) begin
-                order[2*order_tail +: 2] <= quarter;
                 order_tail <= order_tail + 2'd1;
             end
             if (take) begin
@@ -109,10 +116,14 @@ module bfm_givens #(
             context_angles <= 400'd0;
             context_two_col <= 4'd0;
             context_tag <= 40'd0;
-        end else if (accept) begin
-            context_angles[100*quarter +: 100] <= in_angles;
-            context_two_col[quarter] <= in_two_col;
-            context_tag[10*quarter +: 10] <= in_tag;
+        end else begin
+            for (slot = 0; slot < 4; slot = slot + 1) begin
+                if (accept && quarter == slot[1:0]) begin
+                    context_angles[100*slot +: 100] <= in_angles;
+                    context_two_col[slot] <= in_two_col;
+                    context_tag[10*slot +: 10] <= in_tag;
+                end
+            end
         end
     end
 
@@ -418,15 +429,18 @@ module bfm_givens #(
 
     // write the row back, column 1 in entries 0-3 and column 2 in entries 4-7
     integer target;
+    integer write_row;
 
     always @(posedge gclk) begin
         if (rst) begin
             matrix <= 768'd0;
         end else begin
             for (target = 0; target < 4; target = target + 1) begin
-                if (round_valid && round_context == target[1:0]) begin
-                    matrix[192*target + 24*round_row +: 24] <= lane_result[23:0];
-                    matrix[192*target + 96 + 24*round_row +: 24] <= lane_result[47:24];
+                for (write_row = 0; write_row < 4; write_row = write_row + 1) begin
+                    if (round_valid && round_context == target[1:0] && round_row == write_row[1:0]) begin
+                        matrix[192*target + 24*write_row +: 24] <= lane_result[23:0];
+                        matrix[192*target + 96 + 24*write_row +: 24] <= lane_result[47:24];
+                    end
                 end
             end
         end
