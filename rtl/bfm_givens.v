@@ -40,7 +40,9 @@ module bfm_givens #(
     end
 
     // track context states and result order
-    integer    slot;
+    integer    state_slot;
+    integer    order_slot;
+    integer    context_slot;
     reg  [3:0] busy;
     reg  [3:0] running;
     reg  [7:0] order;
@@ -61,16 +63,16 @@ module bfm_givens #(
             busy <= 4'd0;
             running <= 4'd0;
         end else begin
-            for (slot = 0; slot < 4; slot = slot + 1) begin
-                if (accept && quarter == slot[1:0]) begin
-                    busy[slot] <= 1'b1;
-                    running[slot] <= 1'b1;
+            for (state_slot = 0; state_slot < 4; state_slot = state_slot + 1) begin
+                if (accept && quarter == state_slot[1:0]) begin
+                    busy[state_slot] <= 1'b1;
+                    running[state_slot] <= 1'b1;
                 end
-                if (take && head == slot[1:0]) begin
-                    busy[slot] <= 1'b0;
+                if (take && head == state_slot[1:0]) begin
+                    busy[state_slot] <= 1'b0;
                 end
-                if (finish && finish_context == slot[1:0]) begin
-                    running[slot] <= 1'b0;
+                if (finish && finish_context == state_slot[1:0]) begin
+                    running[state_slot] <= 1'b0;
                 end
             end
         end
@@ -82,9 +84,9 @@ module bfm_givens #(
             order_head <= 2'd0;
             order_tail <= 2'd0;
         end else begin
-            for (slot = 0; slot < 4; slot = slot + 1) begin
-                if (accept && order_tail == slot[1:0]) begin
-                    order[2*slot +: 2] <= quarter;
+            for (order_slot = 0; order_slot < 4; order_slot = order_slot + 1) begin
+                if (accept && order_tail == order_slot[1:0]) begin
+                    order[2*order_slot +: 2] <= quarter;
                 end
             end
             if (accept) begin
@@ -117,11 +119,11 @@ module bfm_givens #(
             context_two_col <= 4'd0;
             context_tag <= 40'd0;
         end else begin
-            for (slot = 0; slot < 4; slot = slot + 1) begin
-                if (accept && quarter == slot[1:0]) begin
-                    context_angles[100*slot +: 100] <= in_angles;
-                    context_two_col[slot] <= in_two_col;
-                    context_tag[10*slot +: 10] <= in_tag;
+            for (context_slot = 0; context_slot < 4; context_slot = context_slot + 1) begin
+                if (accept && quarter == context_slot[1:0]) begin
+                    context_angles[100*context_slot +: 100] <= in_angles;
+                    context_two_col[context_slot] <= in_two_col;
+                    context_tag[10*context_slot +: 10] <= in_tag;
                 end
             end
         end

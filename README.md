@@ -1,0 +1,75 @@
+# Dalhousie-BFM
+
+Dalhousie-BFM is the beamforming feedback manager of a 4x4 Wi-Fi 6 access point radio. It
+sounds up to eleven stations, unpacks their compressed beamforming reports from the MAC,
+rebuilds each tone's 4x2 steering matrix with two Givens engines, keeps the matrices in a
+store of nine SRAM macros and serves them to the transmit precoder with a fixed latency of
+four clock edges. The block is hardened as one flat ASAP7 macro for a 941 ps core clock
+(1.0625 GHz at SS, 0.63 V, 100 C), about 50,000 cells and ten SRAM macros, and is placed
+three times in the SoC.
+
+![Placed layout](doc/floorplan_place.png)
+
+The block is **not signed off**. The function is complete and passes the sign-off tool's
+function checks; the layout has been taken through placement only. The open items are listed
+below and in `signoff/pending`.
+
+## Targets
+
+| Target | Limit | Measured | Run |
+|---|---|---|---|
+| Throughput: four MU two-column reports stored | 2,400 cycles at two engines | 1,995 cycles | `signoff run --only bench`, run `test=workload` |
+| Engines (cell count nearest 50,000) | 1 to 3 | 2 (49,447 logic cells) | synthesis, `make synth` |
+| Testbench runs | all pass | 10 of 10 | `signoff run --only bench` |
+| Line and branch coverage | 90% | pass | `signoff run --only coverage` |
+| Mutants caught | 26 of 30 and 14 of 20 | see runs/ | `signoff run --only mutants` |
+| Core clock | 941 ps at SS | placement not closed yet | `make place` |
+| Setup and hold uncertainty | 28 ps and 10 ps | in the constraints | `constraints/func.sdc` |
+| Port budgets | MAC 424 ps, precoder 376 ps, register port 2.0 ns | in the constraints | `constraints/func.sdc` |
+| Clock insertion delay and skew | 350 ps and 80 ps | not built yet | |
+| SLVT share of cells | 32% | not measured yet | |
+| Static IR drop per rail | 3% | not measured yet | |
+| Starting utilization | 53% | 53.0% | `make floorplan` |
+
+Figures that rest on the abstract SRAM views (fixed 218 ps read, 50 ps setup and hold, one
+view for every corner) are estimates.
+
+## Building and testing
+
+The test command is:
+
+    make check
+
+It runs the reference model's tests, regenerates the bench vectors and compares them with the
+committed ones, runs the sign-off tool's lock, design, bench and mutant checks on the RTL,
+takes the design through synthesis, floorplan, power grid and placement, runs the tool's early
+checks on the placed database, and holds the placed design to the floorplan targets.
+
+`make signoff` is meant to rebuild the block from a clean checkout to GDS and run the whole
+sign-off. The stages after placement are not written yet.
+
+The project needs these tools on the machine: the sign-off command `signoff`, OpenROAD, Yosys
+with its built-in `read_slang`, Verilator, Icarus Verilog, KLayout, GNU make and Python 3 with
+pytest (installed by `.ci/run`). The ASAP7 platform files are used where the installed flow
+keeps them (`$FLOW_HOME/platforms/asap7`); none is copied into the repository.
+
+## Repository
+
+| Path | Contents |
+|---|---|
+| `rtl/` | Verilog RTL, one module per file, top `bfm` |
+| `tb/` | top-level testbench and simulation models of the kit cells and macros |
+| `model/` | Python reference model, its tests and the vector generator |
+| `tests/cases/` | generated bench vectors (do not edit by hand) |
+| `tests/xcheck/` | four-state reset check (Icarus) |
+| `constraints/` | SDC for the functional and scan shift modes |
+| `flow/` | Tcl flow over Yosys and OpenROAD, one script per stage |
+| `scripts/` | the project's own checks |
+| `signoff/` | sign-off configuration, locked limits and the pending list |
+| `doc/` | specification, interface, floorplan, design review |
+| `runs/` | runs table and records of runs that decided something |
+
+## Open items
+
+See `signoff/pending` for the items that the sign-off tool reports as open, each with its
+figure and reason.
