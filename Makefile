@@ -28,8 +28,17 @@ cases-check:
 
 # Function checks on the sources
 bench:
-	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants --out $(BUILD)/signoff/function
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/function
 
 include flow/flow.mk
 
 check: model-test cases-check bench place early-check floorplan-check
+
+# Whole sign-off from a clean checkout
+signoff: gds
+	$(SIGNOFF) run $(CONFIG) -j 8
+	CORNER=SS openroad -no_init -no_splash -exit scripts/clock_tree_report.tcl
+	CORNER=FF openroad -no_init -no_splash -exit scripts/clock_tree_report.tcl
+	openroad -no_init -no_splash -exit scripts/slvt_share.tcl
+	scripts/scan_shift_sim.sh
+	scripts/xcheck.sh

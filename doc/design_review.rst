@@ -137,9 +137,27 @@ against 941 ps at SS, pin counts per edge, an insertion estimate of about 260 to
 Status
 ======
 
-======== ============================================================================
+The runs named here are the sign-off tool's bench runs (``signoff run signoff/bfm.toml
+--only bench``), which pass on the current RTL, and the project's own checks.
+
+======== ==================================================================================
 Id       Status
-======== ============================================================================
-R1-R10   tests written; results are recorded in the runs table as the runs are made
-S1-S4    design changed as above; tests written
-======== ============================================================================
+======== ==================================================================================
+R1       covered: model tests pass, bench runs ``mixed`` and ``workload`` bit-exact
+R2       covered: ``workload`` holds 2 x ENGINES low cycles of ``pc_req_ready`` in every
+         window of 15, with 1,995 cycles for the four reports
+R3       covered: model tests of the directed codes pass, ``mixed`` carries them bit-exact
+R4       covered: ``fill_truncate`` passes; the slot manager's assertion never fired
+R5       covered: ``reset_core`` and ``reset_reg`` pass
+R6       covered by the four-state check (``scripts/xcheck.sh``, passes); gate-level runs from
+         random starts have not run yet
+R7       covered: ``reset_core`` passes
+R8       covered: ``reset_core`` passes
+R9       the flow's check_power_grid passes at the power grid stage; sign-off's grid and ir
+         checks have not run yet
+R10      the core is 131.5 um tall, so the store stands in three-high columns; the floorplan
+         check passes on the placed database; sign-off's placement and macros checks have not
+         run on a routed layout yet
+S1-S3    covered: ``reset_core`` passes
+S4       covered: ``sequencer`` passes
+======== ==================================================================================

@@ -396,9 +396,9 @@ module bfm_tb;
                                s, t, pc_rsp_slot, pc_rsp_stale, pc_rsp_data));
             return;
         end
-        if (inval_from[s] >= 0 && n >= inval_from[s] && pc_rsp_data == '0 && pc_rsp_slot == 4'd15 && pc_rsp_stale) begin
-            // the write that drops this matrix is in flight
-        end else if (n >= upd_edge[s]) begin
+        // accept no matrix while the write that drops it is in flight
+        if (inval_from[s] >= 0 && n >= inval_from[s] && pc_rsp_data == '0 && pc_rsp_slot == 4'd15 && pc_rsp_stale) return;
+        if (n >= upd_edge[s]) begin
             if (version_matches(s, cur, t, n, pc_rsp_data, pc_rsp_slot, pc_rsp_stale)) learn(s, cur, t, pc_rsp_data, pc_rsp_slot);
             else fail($sformatf("precoder: station %0d tone %0d accepted at edge %0d gave slot %0d stale %0d data %048h, expected %s",
                                 s, t, n, pc_rsp_slot, pc_rsp_stale, pc_rsp_data, describe(s, cur, t)));
@@ -643,7 +643,9 @@ module bfm_tb;
         int idx;
         bit in_reset;
         e = cyc;
-        in_reset = !core_s2;
+
+        // in test mode the reset follows the pin without the synchronizer
+        in_reset = test_mode ? !rst_core_n : !core_s2;
 
         if (core_live && in_reset && !core_prev_reset) core_reset_acted(e);
 
@@ -766,7 +768,7 @@ module bfm_tb;
 
     always @(posedge clk_reg) begin
         bit in_reset;
-        in_reset = !reg_s2;
+        in_reset = test_mode ? !rst_reg_n : !reg_s2;
         if (reg_live && in_reset && reg_ack !== 1'b0) fail("reg_ack high during register domain reset");
         if (reg_live && !in_reset) begin
             if ($isunknown(reg_ack)) fail("unknown reg_ack");
@@ -1683,6 +1685,61 @@ module bfm_tb;
         if (rounds_seen != seen) fail($sformatf("%s: a sounding round started", what));
     endtask
 
+    function automatic logic [31:0] extra_cfg(int i);
+        return 32'h0000_1000 | 32'(11'h200 + 11'(17 * i)) | (32'(i % 2) << 13) | (32'(i % 3 == 0) << 14);
+    endfunction
+
+    // hold back the trigger's last word past the timeout, then release it
+    task automatic held_trigger();
+        logic [31:0] timeouts;
+        int words;
+        int start;
+        int done_before;
+        read_reg(R_TIMEOUTS, timeouts);
+        write_reg(R_TIMEOUT, 32'd8);
+        write_reg(r_timing(5), 32'hFFFF_FFFF);
+        desc_mode = 2;
+        write_reg(R_CONTROL, 32'd1);
+        write_reg(r_cfg(5), extra_cfg(5));
+
+        // let every word through but the last one of the trigger
+        start = cyc;
+        while (!(mac_desc_valid && mac_desc_first) && cyc - start < 2000) @(posedge clk_core);
+        if (!mac_desc_valid) begin
+            fail("no round after station 5 was enabled");
+            desc_mode = 1;
+            return;
+        end
+        words = 2 * $countones(mac_desc_data[34:24]) + 3;
+        done_before = rounds_done;
+        desc_budget = words - 1;
+        desc_mode = 3;
+        start = cyc;
+        while (desc_budget != 0 && cyc - start < 2000) @(posedge clk_core);
+        wait_cycles(3);
+        if (!(mac_desc_valid && mac_desc_last && d_type == 3) || rounds_done != done_before)
+            fail($sformatf("the word held back is not the trigger's last (valid %b last %b type %0d)", mac_desc_valid, mac_desc_last, d_type));
+        $display("%s: trigger's last word held at cycle %0d", test_name, cyc);
+
+        // no station awaits and no timer runs while the word waits
+        expect_reg(r_sta_status(5), 32'h0, 32'h4000_0000, "STA_STATUS awaiting with the trigger held");
+        expect_reg(R_STATUS, 32'h1, 32'h1, "STATUS in a round with the trigger held");
+        wait_cycles(8 * 32 + 150);
+        expect_reg(r_sta_status(5), 32'h0, 32'h4000_0000, "STA_STATUS awaiting with the trigger held past the timeout");
+        expect_reg(R_STATUS, 32'h1, 32'h1, "STATUS with the trigger held past the timeout");
+        expect_reg(R_TIMEOUTS, timeouts, '1, "TIMEOUTS with the trigger held");
+
+        // the timer starts when the word is taken
+        desc_budget = 1;
+        wait_rounds_done(done_before + 1, 100, "held trigger");
+        expect_reg(r_sta_status(5), 32'h4000_0000, 32'h4000_0000, "STA_STATUS awaiting once the trigger is taken");
+        wait_cycles(8 * 32 + 100);
+        expect_reg(R_STATUS, 32'h0, 32'h1, "STATUS after the timeout of the held round");
+        expect_reg(R_TIMEOUTS, timeouts + 1, '1, "TIMEOUTS after the held round");
+        write_reg(R_CONTROL, 32'd0);
+        desc_mode = 1;
+    endtask
+
     task automatic test_sequencer();
         logic [31:0] v;
         logic [31:0] t_ab;
@@ -1696,15 +1753,15 @@ module bfm_tb;
         pc_lo = 0;
         pc_hi = 15;
 
-        // three stations, 12-tick interval, 4-tick timeout, 32-cycle ticks
+        // every entry, 12-tick interval, 4-tick timeout, 32-cycle ticks
         write_reg(R_TICK, 32'd31);
         write_reg(R_TIMEOUT, 32'd4);
-        write_reg(r_timing(0), 32'hFFFF_000C);
-        write_reg(r_timing(3), 32'hFFFF_000C);
-        write_reg(r_timing(7), 32'hFFFF_000C);
+        for (int i = 0; i < entry_count; i++) write_reg(r_timing(i), 32'hFFFF_000C);
         write_reg(r_cfg(0), 32'h0000_1011);
         write_reg(r_cfg(3), 32'h0000_7123);
         write_reg(r_cfg(7), 32'h0000_37FF);
+        for (int i = 0; i < entry_count; i++)
+            if (i != 0 && i != 3 && i != 7) write_reg(r_cfg(i), extra_cfg(i));
         expect_no_round(100, "SOUND_EN clear");
         write_reg(R_CONTROL, 32'd1);
         $display("%s: sounding enabled at cycle %0d", test_name, cyc);
@@ -1718,7 +1775,7 @@ module bfm_tb;
         expect_reg(R_STATUS, 32'h0000_0001, 32'h0000_0001, "STATUS before the timeout");
         write_reg(R_CONTROL, 32'd0);
         for (int k = 0; k < 3; k++)
-            if (round_mask[k] != 11'h089) fail($sformatf("round %0d has mask %03h, expected 089", k, round_mask[k]));
+            if (round_mask[k] != 11'h7FF) fail($sformatf("round %0d has mask %03h, expected 7FF", k, round_mask[k]));
         delta = round_start[2] - round_start[1];
         if (delta != 12 * 32) fail($sformatf("rounds 2 and 3 started %0d cycles apart, expected 12 ticks of 32 cycles", delta));
         delta = round_start[1] - round_start[0];
@@ -1728,7 +1785,7 @@ module bfm_tb;
         // the response timer runs out after 4 ticks
         while (cyc < base + 4 * 32 + 40) @(posedge clk_core);
         expect_reg(R_STATUS, {18'd0, 6'(round_token[2]), 8'd0}, 32'hFFFF_FFFD, "STATUS after the timeout");
-        expect_reg(R_TIMEOUTS, 32'd9, '1, "TIMEOUTS after three rounds");
+        expect_reg(R_TIMEOUTS, 32'd33, '1, "TIMEOUTS after three rounds");
         expect_reg(R_ROUNDS, 32'd3, '1, "ROUNDS");
         check_sta_status(3, "after the timeout");
         expect_no_round(500, "SOUND_EN cleared");
@@ -1738,6 +1795,8 @@ module bfm_tb;
         write_reg(r_timing(0), 32'hFFFF_FFFF);
         write_reg(r_cfg(3), 32'h0000_6123);
         write_reg(r_cfg(7), 32'h0000_27FF);
+        for (int i = 0; i < entry_count; i++)
+            if (i != 0 && i != 3 && i != 7) write_reg(r_cfg(i), extra_cfg(i) & ~32'h1000);
         write_reg(R_CONTROL, 32'd1);
         wait_rounds_done(4, 2000, "round for station 0");
         if (round_mask[3] != 11'h001) fail($sformatf("round 4 has mask %03h, expected 001", round_mask[3]));
@@ -1748,7 +1807,7 @@ module bfm_tb;
         wait_cycles(20);
         expect_reg(R_STATUS, 32'h0, 32'h0000_0001, "STATUS after the awaited report");
         check_sta_status(0, "after the awaited report");
-        expect_reg(R_TIMEOUTS, 32'd9, '1, "TIMEOUTS after the awaited report");
+        expect_reg(R_TIMEOUTS, 32'd33, '1, "TIMEOUTS after the awaited report");
 
         // the first matrix of a station never retriggers, whatever its threshold
         write_reg(r_threshold(7), 32'h0);
@@ -1834,6 +1893,7 @@ module bfm_tb;
         expect_reg(R_ROUNDS, 32'(rounds_seen), '1, "ROUNDS at the end");
         read_reg(R_STATUS, v);
         if (int'(v[13:8]) != prev_token) fail($sformatf("STATUS token %0d, last round used %0d", v[13:8], prev_token));
+        held_trigger();
         pc_rate = 0;
     endtask
 
@@ -2068,6 +2128,15 @@ module bfm_tb;
         end
         $display("%s: reads across a reset returned old data %0d times and reset data %0d times", test_name, outcomes[0], outcomes[1]);
         $display("%s: writes across a reset survived %0d times and were cleared %0d times", test_name, outcomes[2], outcomes[3]);
+
+        // in test mode the core reset follows the pin
+        write_reg(R_TICK, 32'h0000_0222);
+        @(posedge clk_core);
+        #SKEW test_mode = 1'b1;
+        core_reset(5);
+        #SKEW test_mode = 1'b0;
+        expect_reg(R_TICK, 32'(TICK_RESET), '1, "TICK after a core reset in test mode");
+        $display("%s: core reset in test mode checked", test_name);
         pc_rate = 0;
     endtask
 
@@ -2121,6 +2190,30 @@ module bfm_tb;
         end
         $display("%s: register resets at %0d phases checked", test_name, 12);
 
+        // in test mode the register reset follows the pin, also while reg_ack is high
+        @(posedge clk_reg);
+        #SKEW test_mode = 1'b1;
+        for (int d = 0; d < 6 + zero; d++) begin
+            reg_start(1'b0, r_threshold(1), '0);
+            if (d >= 3) begin
+                reg_wait_ack(200, acked);
+                if (!acked) fail("no reg_ack in test mode");
+            end
+            repeat (2 * (d % 3)) @(posedge clk_reg);
+            #SKEW rst_reg_n = 1'b0;
+            @(posedge clk_reg);
+            if (reg_ack !== 1'b0) fail($sformatf("test mode: reg_ack %b in the first cycle with rst_reg_n low", reg_ack));
+            repeat (3) @(posedge clk_reg);
+            #SKEW reg_req = 1'b0;
+            repeat (2) @(posedge clk_reg);
+            #SKEW rst_reg_n = 1'b1;
+            reg_busy = 1'b0;
+            expect_reg(r_threshold(1), sh_thr[1], '1, "STA_THRESHOLD after a register reset in test mode");
+        end
+        @(posedge clk_reg);
+        #SKEW test_mode = 1'b0;
+        $display("%s: register resets in test mode checked", test_name);
+
         // the core keeps its state
         check_all_registers("after register resets");
         expect_reg(r_sta_status(0), kept[0], '1, "STA_STATUS after register resets");
@@ -2129,6 +2222,86 @@ module bfm_tb;
         pc_readback(0);
         pc_drain();
         pc_rate = 0;
+    endtask
+
+    // test: matrix ages against the lifetimes
+    task automatic set_lifetimes(int life [0:10]);
+        pc_rate = 0;
+        wait_cycles(8);
+        for (int s = 0; s < entry_count; s++) write_reg(r_timing(s), {16'(life[s]), 16'd0});
+        pc_rate = 25;
+        for (int s = 0; s < entry_count; s++) begin
+            rsp_fresh_seen[s] = 0;
+            rsp_stale_seen[s] = 0;
+        end
+    endtask
+
+    task automatic expect_both_seen(string what);
+        for (int s = 0; s < entry_count; s++)
+            if (rsp_fresh_seen[s] == 0 || rsp_stale_seen[s] == 0)
+                fail($sformatf("%s: station %0d gave %0d fresh and %0d stale responses, both expected",
+                               what, s, rsp_fresh_seen[s], rsp_stale_seen[s]));
+    endtask
+
+    task automatic commit_all(int seed);
+        for (int s = 0; s < entry_count; s++) begin
+            expect_commit(s, -1, -1, 1'b0);
+            stream_report(11'h300 + s, 1'b0, 1'b0, seed + s, 0, 0, 1'b0);
+        end
+        stream_wait();
+    endtask
+
+    task automatic test_lifetime();
+        int life [0:10];
+        int last;
+        int tick_written;
+        start_run();
+        desc_mode = 0;
+        pc_rate = 0;
+        pc_lo = 0;
+        pc_hi = STATIONS - 1;
+
+        // one tick per cycle, a single lifetime bit or two per station
+        life = '{32'h4000, 32'h8000, 32'hC000, 32'h2000, 32'h1000, 32'h0800,
+                 32'h0400, 32'h0200, 32'h0100, 32'h6000, 32'hA000};
+        write_reg(R_TICK, 32'd0);
+        tick_written = cyc;
+        for (int s = 0; s < entry_count; s++) write_reg(r_cfg(s), 32'h0000_1300 + 32'(s));
+        set_lifetimes(life);
+
+        // let the reset tick period run out before the first commit
+        while (cyc < tick_written + int'(TICK_RESET) + 40) @(posedge clk_core);
+        commit_all(40);
+        wait_commits(STATIONS, 20000, "first matrices");
+        last = c_upd_edge[STATIONS - 1];
+        $display("%s: %0d matrices committed by cycle %0d", test_name, STATIONS, last);
+
+        // every station turns stale at its lifetime
+        while (cyc < last + 32'hC000 + 200) @(posedge clk_core);
+        expect_both_seen("first lifetimes");
+        $display("%s: stale flags turned at the first lifetimes", test_name);
+
+        // the full lifetime makes them fresh again until the ages saturate
+        for (int s = 0; s < entry_count; s++) life[s] = 32'hFFFF;
+        set_lifetimes(life);
+        while (cyc < last + 32'hFFFF + 400) @(posedge clk_core);
+        expect_both_seen("lifetime 65535");
+        pc_rate = 0;
+        for (int s = 0; s < entry_count; s++) check_sta_status(s, "after 65535 ticks");
+        $display("%s: ages saturated at 65535 ticks", test_name);
+
+        // slow the ticks, then fresh matrices against single lifetime bits
+        for (int s = 0; s < entry_count; s++) vstale_dc[s][ver[s]] = 1'b1;
+        write_reg(R_TICK, 32'hFFFF);
+        commit_all(60);
+        wait_commits(2 * STATIONS, 20000, "second matrices");
+        for (int k = 0; k < 16 + zero; k++) begin
+            for (int s = 0; s < entry_count; s++) write_reg(r_timing(s), k == 0 ? 32'h0 : 32'h1 << (16 + k));
+            for (int s = 0; s < entry_count; s++) pc_readback(s, 2);
+            pc_drain();
+            if (k == 0 || k == 15) for (int s = 0; s < entry_count; s++) check_sta_status(s, "single lifetime bit");
+        end
+        $display("%s: single lifetime bits checked", test_name);
     endtask
 
     // test: random reports, rounds and reads together
@@ -2230,6 +2403,7 @@ module bfm_tb;
             "registers": test_registers();
             "reset_core": test_reset_core();
             "reset_reg": test_reset_reg();
+            "lifetime": test_lifetime();
             "random": test_random();
             default: fail($sformatf("unknown test %s", test_name));
         endcase
