@@ -43,9 +43,10 @@ $(FLOW_DIR)/synth.inputs: $(RTL_FILES) flow/synth.tcl flow/settings.tcl FORCE
 
 $(FLOW_DIR)/synth.v: $(FLOW_DIR)/synth.inputs $(FLOW_LIBS)/.done
 	@echo "flow: synthesis"
-	SYNTH_OUT=$@.tmp SYNTH_STAT=$(FLOW_DIR)/synth_stat.txt VERILOG_FILES="$(RTL_FILES)" \
-	    $(YOSYS) -q -l $(FLOW_DIR)/synth.log -c flow/synth.tcl
-	@grep "SYNTH CELLS" $(FLOW_DIR)/synth.log
+	scratch=$$(mktemp -d /tmp/synth.XXXXXX) && \
+	TMPDIR=$$scratch SYNTH_OUT=$@.tmp SYNTH_STAT=$(FLOW_DIR)/synth_stat.txt VERILOG_FILES="$(RTL_FILES)" \
+	    $(YOSYS) -q -l $(FLOW_DIR)/synth.log -c flow/synth.tcl > $(FLOW_DIR)/synth.out; \
+	status=$$?; rm -rf $$scratch; cat $(FLOW_DIR)/synth.out; exit $$status
 	mv $@.tmp $@
 
 $(FLOW_DIR)/floorplan.inputs: $(FLOW_DIR)/synth.v flow/floorplan.tcl $(FLOW_COMMON) $(SDC_FILE) FORCE
