@@ -70,3 +70,9 @@ reason = "four-phase handshake levels between clk_reg and clk_core"
 scheme = "qualified"
 from = ["u_regport.hold_write", "u_regport.hold_addr", "u_regport.hold_wdata", "u_regs.read_hold"]
 reason = "held a full cycle before the request level rises and until it falls, and read data held from before the acknowledge until the next access"
+
+# The four-state reset check must fail on a register that keeps no reset
+[[fault]]
+patch = "tests/faults/xcheck_lost_reset.patch"
+command = "scripts/xcheck.sh"
+says = "XCHECK FAIL"

@@ -2261,9 +2261,10 @@ module bfm_tb;
         pc_lo = 0;
         pc_hi = STATIONS - 1;
 
-        // one tick per cycle, a single lifetime bit or two per station
-        life = '{32'h4000, 32'h8000, 32'hC000, 32'h2000, 32'h1000, 32'h0800,
-                 32'h0400, 32'h0200, 32'h0100, 32'h6000, 32'hA000};
+        // One tick per cycle. Every lifetime is longer than the eleven commits take, so the
+        // random reads see each station fresh before it turns stale.
+        life = '{32'h4000, 32'h8000, 32'hC000, 32'h2000, 32'h3000, 32'h5000,
+                 32'h7000, 32'h9000, 32'h6000, 32'hA000, 32'hB000};
         write_reg(R_TICK, 32'd0);
         tick_written = cyc;
         for (int s = 0; s < entry_count; s++) write_reg(r_cfg(s), 32'h0000_1300 + 32'(s));

@@ -1,0 +1,26 @@
+==========
+Runs table
+==========
+
+Each row is one run of the flow or of the sign-off tool that decided something. Slack figures
+are at the SS corner with 5% derates and 28 ps setup uncertainty unless the row says
+otherwise. A dash means the stage did not produce that figure.
+
+========================= =============== ========= ========= ======== ========== ====== =================
+Run                       Stage reached   WNS (ps)  TNS (ps)  Hold     Overflow   DRC    Area
+========================= =============== ========= ========= ======== ========== ====== =================
+synth, ENGINES 1          synthesis       -         -         -        -          -      34,303 cells
+synth, ENGINES 2          synthesis       -         -         -        -          -      48,594 cells, 7,214 um2
+synth, ENGINES 3          synthesis       -         -         -        -          -      62,378 cells
+place 1 (stand-in)        placement       -721      -551,000  -        -          -      57,932 cells
+place 2                   placement       +45.1     0         -        -          -      51,975 cells, 14,159 um2 (54%)
+place 3 (CI, clean clone) placement       +39.4     0         -        -          -      51,143 cells
+========================= =============== ========= ========= ======== ========== ====== =================
+
+Place 1 used a stand-in extractor and no setup repair, and its worst paths all started at the
+core reset synchronizer, which fanned out to about 7,000 loads before repair buffered it.
+Place 2 is the whole RTL with timing-driven global placement, electrical repair and setup
+repair, with no SLVT cell needed. Its worst path is the reset pin's bounded wire into its
+synchronizer; every register-to-register path has more slack. Place 3 is the same flow run by
+``.ci/run`` in a fresh clone after the engine's constant-index writes; it took 37.6 minutes
+from the model tests to the floorplan check.
