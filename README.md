@@ -19,11 +19,11 @@ below and in `signoff/pending`.
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Throughput: four MU two-column reports stored | 2,400 cycles at two engines | 1,995 cycles | `signoff run --only bench`, run `test=workload` |
-| Engines (cell count nearest 50,000) | 1 to 3 | 2 (49,447 logic cells) | synthesis, `make synth` |
-| Testbench runs | all pass | 10 of 10 | `signoff run --only bench` |
-| Line and branch coverage | 90% | pass | `signoff run --only coverage` |
-| Mutants caught | 26 of 30 and 14 of 20 | see runs/ | `signoff run --only mutants` |
-| Core clock | 941 ps at SS | placement not closed yet | `make place` |
+| Engines (cell count nearest 50,000) | 1 to 3 | 2 (48,594 logic cells; 34,303 at one, 62,378 at three) | `make synth`, runs/synthesis-size.rst |
+| Testbench runs | all pass | 12 of 12, and all 12 on the synthesized netlist from four starts | `signoff run --only bench`, `--only gatesim` (synthesized netlist) |
+| Line and branch coverage | 90% | 99.1% lines, 98.4% branches | `signoff run --only coverage` |
+| Mutants caught | 26 of 30 and 14 of 20 | 27 of 30 (one more proved equivalent) and 20 of 20 | `signoff run --only mutants` |
+| Core clock | 941 ps at SS | placed: WNS +39.4 ps, TNS 0 (no SLVT cells) | `make place` in a clean clone (runs/runs.rst, place 3) |
 | Setup and hold uncertainty | 28 ps and 10 ps | in the constraints | `constraints/func.sdc` |
 | Port budgets | MAC 424 ps, precoder 376 ps, register port 2.0 ns | in the constraints | `constraints/func.sdc` |
 | Clock insertion delay and skew | 350 ps and 80 ps | not built yet | |
