@@ -84,3 +84,55 @@ early-check: $(FLOW_DIR)/place.odb
 
 flow-clean:
 	rm -f $(FLOW_DIR)/*.odb $(FLOW_DIR)/*.inputs $(FLOW_DIR)/synth.v
+
+# Back end from placement to GDS
+
+ASAP7 := $(FLOW_HOME)/platforms/asap7
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
+STREAM_LEFS := $(ASAP7)/lef/asap7_tech_1x_201209.lef \
+    $(foreach vt,L R SL,$(ASAP7)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+    $(ASAP7)/lef/fakeram_256x64.lef $(ASAP7)/lef/fakeregfile_128x64.lef
+STREAM_GDS := $(foreach vt,L R SL,$(ASAP7)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+.PHONY: scan cts route final gds
+
+scan: $(FLOW_DIR)/scan.odb
+cts: $(FLOW_DIR)/cts.odb
+route: $(FLOW_DIR)/route.odb
+final gds: $(FLOW_DIR)/final.gds
+
+$(FLOW_DIR)/scan.inputs: $(FLOW_DIR)/place.odb flow/scan.tcl $(FLOW_COMMON) $(SDC_FILE) FORCE
+	$(inputs_hash)
+
+$(FLOW_DIR)/scan.odb: $(FLOW_DIR)/scan.inputs
+	@echo "flow: scan stitching"
+	$(OPENROAD) -no_init -no_splash -exit flow/scan.tcl 2>&1 | tee $(FLOW_DIR)/scan.log; exit $${PIPESTATUS[0]}
+
+$(FLOW_DIR)/cts.inputs: $(FLOW_DIR)/scan.odb flow/cts.tcl $(FLOW_COMMON) $(SDC_FILE) FORCE
+	$(inputs_hash)
+
+$(FLOW_DIR)/cts.odb: $(FLOW_DIR)/cts.inputs
+	@echo "flow: clock tree"
+	$(OPENROAD) -no_init -no_splash -exit flow/cts.tcl 2>&1 | tee $(FLOW_DIR)/cts.log; exit $${PIPESTATUS[0]}
+
+$(FLOW_DIR)/route.inputs: $(FLOW_DIR)/cts.odb flow/route.tcl $(FLOW_COMMON) $(SDC_FILE) FORCE
+	$(inputs_hash)
+
+$(FLOW_DIR)/route.odb: $(FLOW_DIR)/route.inputs
+	@echo "flow: routing"
+	$(OPENROAD) -no_init -no_splash -exit flow/route.tcl 2>&1 | tee $(FLOW_DIR)/route.log; exit $${PIPESTATUS[0]}
+
+$(FLOW_DIR)/final.inputs: $(FLOW_DIR)/route.odb flow/finish.tcl $(FLOW_COMMON) FORCE
+	$(inputs_hash)
+
+$(FLOW_DIR)/final.odb: $(FLOW_DIR)/final.inputs
+	@echo "flow: fill and final views"
+	$(OPENROAD) -no_init -no_splash -exit flow/finish.tcl 2>&1 | tee $(FLOW_DIR)/finish.log; exit $${PIPESTATUS[0]}
+
+# Cells stay instances; the SRAM views have no layout and stay empty cells
+$(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.odb flow/stream.py
+	@echo "flow: GDS"
+	$(KLAYOUT_PYTHON) flow/stream.py --def $(FLOW_DIR)/final.def --out $@.tmp --top bfm \
+	    --lyt $(ASAP7)/KLayout/asap7.lyt $(addprefix --lef ,$(STREAM_LEFS)) $(addprefix --gds ,$(STREAM_GDS)) \
+	    --allow-empty 'fake.*' 2>&1 | tee $(FLOW_DIR)/stream.log; exit $${PIPESTATUS[0]}
+	mv $@.tmp $@

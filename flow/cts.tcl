@@ -1,0 +1,188 @@
+# Clock tree and timing repair
+
+source flow/common.tcl
+set stage_dir [expr {[info exists ::env(STAGE_DIR)] ? $::env(STAGE_DIR) : $build}]
+set repair [expr {[info exists ::env(CTS_REPAIR)] ? $::env(CTS_REPAIR) : 1}]
+set hold_margin 10
+
+# Slow and fast corners, the macros' one view in both
+read_db $stage_dir/scan.odb
+define_corners slow fast
+source $platform/liberty_suppressions.tcl
+foreach {corner lib_corner} {slow SS fast FF} {
+    foreach lib [concat [cell_libs $lib_corner $place_vts] $macro_libs] {
+        read_liberty -corner $corner $lib
+    }
+}
+set_dont_use $dont_use
+read_constraints
+source $platform/setRC.tcl
+set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1e-10
+set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1e-10
+set_wire_rc -clock -layer M5
+set block [ord::get_db_block]
+set db [ord::get_db]
+
+proc report_corners {} {
+    foreach corner {slow fast} {
+        set scene [sta::find_scene $corner]
+        set values {}
+        foreach side {max min} {
+            lappend values [sta::time_sta_ui [sta::worst_slack_scene $scene $side]]
+            lappend values [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene $side]]
+        }
+        puts [format "%s corner: setup WNS %.1f ps TNS %.1f ps, hold WNS %.1f ps TNS %.1f ps" $corner {*}$values]
+    }
+}
+
+proc is_buffer {inst} {
+    return [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]
+}
+
+# Nets of a clock tree, through buffers and inverters but not clock gates
+proc tree_nets {port} {
+    set found {}
+    set queue [list [[[ord::get_db_block] findBTerm $port] getNet]]
+    while {[llength $queue]} {
+        set queue [lassign $queue net]
+        lappend found $net
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {![$iterm isInputSignal] || ![is_buffer $inst]} {
+                continue
+            }
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                    lappend queue [$output getNet]
+                }
+            }
+        }
+    }
+    return $found
+}
+
+# Take the SRAM clock pins off the clock, so that the tree builder does not give them an
+# early tree of their own. They join the register tree once it is built.
+set sram_clocks {}
+foreach inst [macro_insts] {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [[$iterm getMTerm] getName] ni {clk wclk rclk}} {
+            continue
+        }
+        if {[$net getName] ne "clk_core"} {
+            stop "[$inst getName] is clocked by [$net getName], not clk_core"
+        }
+        dict lappend sram_clocks $inst [[$iterm getMTerm] getName]
+        $iterm disconnect
+    }
+}
+puts "cts: [dict size $sram_clocks] SRAM macros off the clock during tree building"
+
+# Build the trees
+estimate_parasitics -placement
+set buffers {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
+clock_tree_synthesis -buf_list $buffers -root_buf BUFx16f_ASAP7_75t_SL \
+    -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load
+
+# Hang each SRAM on the register tree. A buffer fed from the same net as the nearest leaf
+# buffer arrives with the registers that the leaf drives. It is a size up from the tree's
+# largest, because an SRAM clock pin loads as much as forty flops.
+set leaves {}
+foreach net [tree_nets clk_core] {
+    set driver ""
+    set registers 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver [$iterm getInst]
+        } elseif {[string match SDFH* [[[$iterm getInst] getMaster] getName]]} {
+            incr registers
+        }
+    }
+    if {$driver ne "" && $registers} {
+        lappend leaves $driver
+    }
+}
+if {![llength $leaves]} {
+    stop "no leaf buffer found on the clk_core tree"
+}
+set sram_buffer [$db findMaster BUFx16f_ASAP7_75t_SL]
+dict for {inst pins} $sram_clocks {
+    set pin_box [[$inst findITerm [lindex $pins 0]] getBBox]
+    set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+    set y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+    set nearest ""
+    set nearest_distance inf
+    foreach leaf $leaves {
+        set box [$leaf getBBox]
+        set distance [expr {abs([$box xMin] - $x) + abs([$box yMin] - $y)}]
+        if {$distance < $nearest_distance} {
+            set nearest $leaf
+            set nearest_distance $distance
+        }
+    }
+    set feed ""
+    foreach iterm [$nearest getITerms] {
+        if {[$iterm isInputSignal]} {
+            set feed [$iterm getNet]
+        }
+    }
+    set name [$inst getName]_clock
+    set buffer [odb::dbInst_create $block $sram_buffer ${name}_buffer]
+    set core [$block getCoreArea]
+    set x [expr {max([$core xMin], min($x, [$core xMax] - [$sram_buffer getWidth]))}]
+    set y [expr {max([$core yMin], min($y, [$core yMax] - [$sram_buffer getHeight]))}]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set net [odb::dbNet_create $block $name]
+    $net setSigType CLOCK
+    foreach iterm [$buffer getITerms] {
+        if {[$iterm isInputSignal]} {
+            $iterm connect $feed
+        } elseif {[$iterm isOutputSignal]} {
+            $iterm connect $net
+        }
+    }
+    foreach pin $pins {
+        [$inst findITerm $pin] connect $net
+    }
+    puts [format "cts: %s beside %s on %s" $name [$nearest getName] [$feed getName]]
+}
+global_connect
+detailed_placement
+check_placement -verbose
+
+# Port budgets now count from the built tree
+set ::clock_tree_built 1
+read_constraints
+check_constraints
+estimate_parasitics -placement
+puts "cts: before repair"
+report_clock_skew -digits 1
+report_corners
+
+# Electrical, setup and hold repair at both corners
+if {$repair} {
+    repair_design
+    repair_timing -setup -setup_margin 0 -repair_tns 100
+    repair_timing -hold -hold_margin $hold_margin
+    detailed_placement
+    global_connect
+    check_placement -verbose
+    estimate_parasitics -placement
+}
+
+# Reports
+set report $stage_dir/cts_report.txt
+utl::teeFileBegin $report
+report_clock_skew -digits 1
+report_clock_latency -digits 1
+report_corners
+report_design_area
+report_checks -path_delay max -group_path_count 5 -endpoint_path_count 1 -fields {fanout cap slew} -digits 1
+report_checks -path_delay min -group_path_count 5 -endpoint_path_count 1 -scenes fast -digits 1
+utl::teeFileEnd
+check_supplies
+
+write_db $stage_dir/cts.odb
+puts "wrote $stage_dir/cts.odb"
