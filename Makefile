@@ -32,7 +32,7 @@ bench:
 
 include flow/flow.mk
 
-check: model-test cases-check bench place early-check floorplan-check
+check: model-test cases-check bench scan early-check floorplan-check
 
 # Whole sign-off from a clean checkout
 signoff: gds

@@ -52,10 +52,18 @@ set_output_delay {*}$reg_clock -max 2000 $reg_outputs
 set_output_delay {*}$reg_clock -min 0 $reg_outputs
 
 # Test ports, held by case analysis above or unconnected until the chains are stitched
-set_input_delay {*}$core_clock -max 376 [get_ports {scan_en test_mode scan_in[*]}]
-set_input_delay {*}$core_clock -min 0 [get_ports {scan_en test_mode scan_in[*]}]
-set_output_delay {*}$core_clock -max 376 [get_ports {scan_out[*]}]
-set_output_delay {*}$core_clock -min 0 [get_ports {scan_out[*]}]
+set core_scan_in [get_ports {scan_en test_mode scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
+set_input_delay {*}$core_clock -max 376 $core_scan_in
+set_input_delay {*}$core_clock -min 0 $core_scan_in
+set_output_delay {*}$core_clock -max 376 $core_scan_out
+set_output_delay {*}$core_clock -min 0 $core_scan_out
+
+# The last chain runs on the register clock
+set_input_delay {*}$reg_clock -max 2000 [get_ports {scan_in[7]}]
+set_input_delay {*}$reg_clock -min 0 [get_ports {scan_in[7]}]
+set_output_delay {*}$reg_clock -max 2000 [get_ports {scan_out[7]}]
+set_output_delay {*}$reg_clock -min 0 [get_ports {scan_out[7]}]
 
 # The register handshake crosses between asynchronous clocks. The request and acknowledge
 # levels enter two-flop synchronizers, so their wires are bounded to one core period.

@@ -76,11 +76,11 @@ $(FLOW_DIR)/place.odb: $(FLOW_DIR)/place.inputs
 ir: $(FLOW_DIR)/place.odb
 	$(OPENROAD) -no_init -no_splash -exit flow/ir.tcl 2>&1 | tee $(FLOW_DIR)/ir.log; exit $${PIPESTATUS[0]}
 
-floorplan-check: $(FLOW_DIR)/place.odb
-	$(OPENROAD) -no_init -no_splash -exit scripts/check_floorplan.tcl
+floorplan-check: $(FLOW_DIR)/scan.odb
+	PLACE_ODB=$(FLOW_DIR)/scan.odb $(OPENROAD) -no_init -no_splash -exit scripts/check_floorplan.tcl
 
-early-check: $(FLOW_DIR)/place.odb
-	$(SIGNOFF) run $(CONFIG) --early $(FLOW_DIR)/place.odb --out $(FLOW_DIR)/early
+early-check: $(FLOW_DIR)/scan.odb
+	$(SIGNOFF) run $(CONFIG) --early $(FLOW_DIR)/scan.odb --out $(FLOW_DIR)/early
 
 flow-clean:
 	rm -f $(FLOW_DIR)/*.odb $(FLOW_DIR)/*.inputs $(FLOW_DIR)/synth.v

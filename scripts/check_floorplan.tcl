@@ -234,18 +234,128 @@ foreach inst $macros {
 }
 
 # Scan chains are checked once they are stitched
+proc is_buffer {inst} {
+    return [regexp {^(BUF|HB)} [[$inst getMaster] getName]]
+}
+
+# Follow a net through buffers to the scan inputs and ports it reaches
+proc scan_sinks {net} {
+    set found {}
+    set nets [list $net]
+    while {[llength $nets]} {
+        set net [lindex $nets 0]
+        set nets [lrange $nets 1 end]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            if {[$iterm getMTerm] ne "NULL" && [[$iterm getMTerm] getName] eq "SI"} {
+                lappend found $inst
+            } elseif {[is_buffer $inst]} {
+                foreach output [$inst getITerms] {
+                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                        lappend nets [$output getNet]
+                    }
+                }
+            }
+        }
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getIoType] eq "OUTPUT"} {
+                lappend found [$bterm getName]
+            }
+        }
+    }
+    return $found
+}
+
+# Walk a clock pin back through buffers and clock gates to its port
+proc clock_port {inst} {
+    set net [[$inst findITerm CLK] getNet]
+    for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+        foreach bterm [$net getBTerms] {
+            return [$bterm getName]
+        }
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq ""} {
+            return ""
+        }
+        set input [expr {[string match ICG* [[$driver getMaster] getName]] ? "CLK" : "A"}]
+        set pin [$driver findITerm $input]
+        set net [expr {$pin eq "NULL" ? "NULL" : [$pin getNet]}]
+    }
+    return ""
+}
+
 set stitched 0
 foreach bterm [$block getBTerms] {
     if {[string match scan_out* [$bterm getName]]} {
         set net [$bterm getNet]
         foreach iterm [expr {$net eq "NULL" ? {} : [$net getITerms]}] {
-            if {[string match SDFH* [[[$iterm getInst] getMaster] getName]]} {
+            if {[$iterm isOutputSignal] && ![string match TIE* [[[$iterm getInst] getMaster] getName]]} {
                 set stitched 1
             }
         }
     }
 }
-puts "  scan chains: [expr {$stitched ? "stitched, not yet judged here" : "not stitched yet"}]"
+
+if {!$stitched} {
+    puts "  scan chains: not stitched yet"
+} else {
+    set on_chain [dict create]
+    for {set chain 0} {$chain < 8} {incr chain} {
+        set expected [expr {$chain == 7 ? "clk_reg" : "clk_core"}]
+        set bterm [$block findBTerm "scan_in\[$chain\]"]
+        set sinks [scan_sinks [$bterm getNet]]
+        set length 0
+        set last ""
+        set clocks {}
+        while {1} {
+            if {[llength $sinks] != 1} {
+                fail "chain $chain: [llength $sinks] scan inputs follow [expr {$last eq "" ? "scan_in" : [$last getName]}]"
+                break
+            }
+            set next [lindex $sinks 0]
+            if {[string match scan_out* $next]} {
+                if {$next ne "scan_out\[$chain\]"} {
+                    fail "chain $chain ends at $next"
+                }
+                break
+            }
+            if {[dict exists $on_chain [$next getName]]} {
+                fail "chain $chain: [$next getName] is on two chains or in a loop"
+                break
+            }
+            dict set on_chain [$next getName] $chain
+            set clock [clock_port $next]
+            if {$clock ne $expected} {
+                fail "chain $chain: [$next getName] is clocked from '$clock', not $expected"
+            }
+            incr length
+            set last $next
+            set sinks [scan_sinks [[$next findITerm QN] getNet]]
+        }
+        if {$last ne "" && [string match *meta_reg [$last getName]]} {
+            fail "chain $chain ends on a synchronizer's first stage [$last getName]"
+        }
+        puts "  scan chain $chain: $length flops on $expected"
+    }
+    set flops 0
+    foreach inst [$block getInsts] {
+        if {[string match SDFH* [[$inst getMaster] getName]]} {
+            incr flops
+            if {![dict exists $on_chain [$inst getName]]} {
+                fail "scan flop [$inst getName] is on no chain"
+            }
+        }
+    }
+    puts "  scan chains: [dict size $on_chain] of $flops scan flops stitched"
+}
 
 if {$failures} {
     puts "check_floorplan: FAIL ($failures)"

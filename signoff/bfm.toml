@@ -31,6 +31,13 @@ name = "*"
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4
 
+# Scan ports in functional mode, timed like the precoder port since scan_en holds them off
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.376]
+output_ns = [0.0, 0.376]
+
 # Scan shift: the tester drives and samples every pin on its own clock
 [[timing.port]]
 name = "*"
@@ -45,13 +52,6 @@ from = ["rst_core_n", "rst_reg_n"]
 modes = ["func"]
 reason = "asynchronous reset pins, synchronized in their own domain"
 
-# In test mode the tester drives the synchronized reset directly
-[[crossing]]
-scheme = "other"
-from = ["rst_core_n", "rst_reg_n"]
-modes = ["shift"]
-reason = "test_mode bypasses the reset synchronizers so the tester controls reset"
-
 # Scan is added after synthesis
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
@@ -62,14 +62,20 @@ reason = "scan flops are swapped in and stitched after placement"
 # Register handshake levels, each into a two-flop synchronizer
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_regport.request", "u_regs.acknowledge"]
+from = ["cross_req_reg", "cross_ack_reg"]
 reason = "four-phase handshake levels between clk_reg and clk_core"
 
 # Access fields and read data, held stable while the handshake level is high
 [[crossing]]
 scheme = "qualified"
-from = ["u_regport.hold_write", "u_regport.hold_addr", "u_regport.hold_wdata", "u_regs.read_hold"]
+from = ["cross_write_reg", "cross_addr[*]_reg", "cross_wdata[*]_reg", "cross_rdata[*]_reg"]
 reason = "held a full cycle before the request level rises and until it falls, and read data held from before the acknowledge until the next access"
+
+# Reserved descriptor fields are zero in every header and station word
+[[allow]]
+what = "constant_output"
+names = ["mac_desc_data[22]", "mac_desc_data[23]", "mac_desc_data[35]", "mac_desc_data[36]", "mac_desc_data[37]", "mac_desc_data[38]", "mac_desc_data[39]", "mac_desc_data[40]", "mac_desc_data[41]", "mac_desc_data[42]", "mac_desc_data[43]", "mac_desc_data[44]", "mac_desc_data[45]", "mac_desc_data[46]", "mac_desc_data[47]", "mac_desc_data[48]", "mac_desc_data[49]", "mac_desc_data[50]", "mac_desc_data[51]", "mac_desc_data[52]", "mac_desc_data[53]", "mac_desc_data[54]", "mac_desc_data[55]", "mac_desc_data[56]", "mac_desc_data[57]", "mac_desc_data[58]", "mac_desc_data[59]", "mac_desc_data[60]", "mac_desc_data[61]", "mac_desc_data[62]", "mac_desc_data[63]"]
+reason = "bits 23:22 and 63:35 are reserved and zero in both descriptor word formats of the Interface, section Descriptors"
 
 # The four-state reset check must fail on a register that keeps no reset
 [[fault]]

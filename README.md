@@ -42,11 +42,14 @@ The test command is:
 
 It runs the reference model's tests, regenerates the bench vectors and compares them with the
 committed ones, runs the sign-off tool's lock, design, bench and mutant checks on the RTL,
-takes the design through synthesis, floorplan, power grid and placement, runs the tool's early
-checks on the placed database, and holds the placed design to the floorplan targets.
+takes the design through synthesis, floorplan, power grid, placement and scan stitching, runs
+the tool's early checks on the stitched database, and holds it to the floorplan and scan
+targets (utilization, macro legality and orientation, channels, pin sides, routing layers,
+eight chains of one clock each).
 
-`make signoff` is meant to rebuild the block from a clean checkout to GDS and run the whole
-sign-off. The stages after placement are not written yet.
+`make signoff` rebuilds the block from a clean checkout to GDS and runs the whole sign-off
+and the project's own post-layout scripts. It has not completed yet: detailed routing had not
+converged when this was written (see Open items).
 
 The project needs these tools on the machine: the sign-off command `signoff`, OpenROAD, Yosys
 with its built-in `read_slang`, Verilator, Icarus Verilog, KLayout, GNU make and Python 3 with
