@@ -11,8 +11,9 @@ three times in the SoC.
 ![Placed layout](doc/floorplan_place.png)
 
 The block is **not signed off**. The function is complete and passes the sign-off tool's
-function checks; the layout has been taken through placement only. The open items are listed
-below and in `signoff/pending`.
+function checks, and the layout has been placed, scan-stitched and clock-tree built, but
+detailed routing has not converged yet, so no GDS and no whole sign-off run exist. The open
+items are listed below and in `signoff/pending`.
 
 ## Targets
 
@@ -26,9 +27,9 @@ below and in `signoff/pending`.
 | Core clock | 941 ps at SS | placed: WNS +39.4 ps, TNS 0 (no SLVT cells) | `make place` in a clean clone (runs/runs.rst, place 3) |
 | Setup and hold uncertainty | 28 ps and 10 ps | in the constraints | `constraints/func.sdc` |
 | Port budgets | MAC 424 ps, precoder 376 ps, register port 2.0 ns | in the constraints | `constraints/func.sdc` |
-| Clock insertion delay and skew | 350 ps and 80 ps | not built yet | |
-| SLVT share of cells | 32% | not measured yet | |
-| Static IR drop per rail | 3% | not measured yet | |
+| Clock insertion delay and skew | 350 ps and 80 ps | 355.1 ps and 53.4 ps at SS, 235.4 ps and 44.0 ps at FF, on placement-estimated parasitics (not yet from a routed, extracted database) | `scripts/clock_tree_report.tcl`, runs/backend-first-pass.rst |
+| SLVT share of cells | 32% | 1.9% after the clock tree and its repair | `scripts/slvt_share.tcl` on the clock tree database |
+| Static IR drop per rail | 3% | not measured by sign-off yet | |
 | Starting utilization | 53% | 53.0% | `make floorplan` |
 
 Figures that rest on the abstract SRAM views (fixed 218 ps read, 50 ps setup and hold, one
@@ -74,5 +75,12 @@ keeps them (`$FLOW_HOME/platforms/asap7`); none is copied into the repository.
 
 ## Open items
 
-See `signoff/pending` for the items that the sign-off tool reports as open, each with its
-figure and reason.
+| Item | Status |
+|---|---|
+| Detailed routing | did not converge in the first pass (38,934 violations after its first iteration); the power grid's via stacks are as wide as the M9 straps and wall off about a quarter of the M3, M5 and M7 tracks (runs/backend-first-pass.rst) |
+| GDS, final netlist, SPEF, LEF and Liberty views | not built yet, since routing has not finished |
+| Whole sign-off run | not run yet; lock, design, bench, coverage, mutants, size and gate-level simulation of the synthesized netlist pass, and structure, crossings and equivalence pass on the scan-stitched database |
+| Clock insertion delay at SS | 355.1 ps against 350 ps on estimated parasitics |
+| Static IR drop | not measured by sign-off yet |
+
+The design is one flat level, so there is no flat timing across a hierarchy to check.
