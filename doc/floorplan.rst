@@ -121,6 +121,7 @@ M9 pitch (VDD to VDD)       10.8 um         see below
 VDD to VSS offset           5.4 um          half the pitch, so the nets alternate evenly
 First VDD strap             2.7 um          from the core's west edge
 Via cut pitch               0.114 um        keeps the stacked V6 and V8 cuts far enough apart
+Stack width                 two cut columns keeps the signal tracks under each strap open
 Ring                        M8 and M9,      1.08 um from the core, 0.54 um apart
                             1.6 um
 =========================== =============== ==================================================
@@ -146,9 +147,13 @@ The stand-in run is the first flow run, with every unit replaced by stand-in log
 70,800 cells. Its worst drop lies at the rails beside the VDD strap at x = 105 um, inside the
 densest multiplier logic, where the rail current between two stacks is far above the mean.
 A uniform 20% input activity overstates that power, so the grid is to be judged again with
-the workload's activity. Note that the rail drop grows with the square of the strap pitch, so
-meeting 3% at these currents needs a pitch near 5 um. Narrower straps at that pitch keep the
-stack pads, which block M3 to M7 under each strap, to the same share of the routing.
+the workload's activity by sign-off's ir check.
+
+The stacks were first as wide as the strap (1.5 um of via arrays on M3 to M7 at every rail
+crossing). Because the rails of one net lie 0.54 um apart, they formed a wall under every
+strap, and the detailed router stopped converging (see the runs record of the first back-end
+pass). Each stack is now held to two cut columns, about 0.16 um wide, which a query of the
+power grid database confirms on every layer from V2 to V7. The supplies stay connected.
 
 Runs
 ====

@@ -20,9 +20,11 @@ add_pdn_stripe -grid core -layer M9 -width $strap_width -pitch $strap_pitch \
 
 # Rails stack straight up to every M9 strap that crosses them. M8 runs only in the ring,
 # because an M8 strap over the rows would block the stacks of every rail under it. The cut
-# pitch keeps the stacked V6 and V8 cuts apart as the rule deck wants.
+# pitch keeps the stacked V6 and V8 cuts apart as the rule deck wants. Each stack is held to
+# two cut columns, because stacks as wide as the strap walled off the signal tracks on M3 to
+# M7 under every strap and the detailed router could not converge.
 add_pdn_connect -grid core -layers {M1 M2}
-add_pdn_connect -grid core -layers {M2 M9} -cut_pitch $strap_cut_pitch
+add_pdn_connect -grid core -layers {M2 M9} -cut_pitch $strap_cut_pitch -max_columns 2
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $strap_cut_pitch
 
 # Macro stripes on M4 stack up to the M9 straps over them
