@@ -24,7 +24,7 @@ items are listed below and in `signoff/pending`.
 | Testbench runs | all pass | 12 of 12, and all 12 on the synthesized netlist from four starts | `signoff run --only bench`, `--only gatesim` (synthesized netlist) |
 | Line and branch coverage | 90% | 99.1% lines, 98.4% branches | `signoff run --only coverage` |
 | Mutants caught | 26 of 30 and 14 of 20 | 27 of 30 (one more proved equivalent) and 20 of 20 | `signoff run --only mutants` |
-| Core clock | 941 ps at SS | placed: WNS +39.4 ps, TNS 0 (no SLVT cells) | `make place` in a clean clone (runs/runs.rst, place 3) |
+| Core clock | 941 ps at SS | placed: WNS +31.6 ps, TNS 0, no SLVT cells; +0.5 ps after the tree and global route of the first back-end pass | `make scan` in a clean clone (runs/runs.rst, place 4); runs/backend-first-pass.rst |
 | Setup and hold uncertainty | 28 ps and 10 ps | in the constraints | `constraints/func.sdc` |
 | Port budgets | MAC 424 ps, precoder 376 ps, register port 2.0 ns | in the constraints | `constraints/func.sdc` |
 | Clock insertion delay and skew | 350 ps and 80 ps | 355.1 ps and 53.4 ps at SS, 235.4 ps and 44.0 ps at FF, on placement-estimated parasitics (not yet from a routed, extracted database) | `scripts/clock_tree_report.tcl`, runs/backend-first-pass.rst |
