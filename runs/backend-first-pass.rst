@@ -72,12 +72,40 @@ The 10.8 um pitch came from a drop estimate of 15% on the stand-in design at 20%
 activity, which is far above the plan's estimate of about 1.8% at a 40 um pitch and has not
 been checked against the workload's power.
 
+Re-route with narrow stacks
+===========================
+
+The power grid of the clock tree database was rebuilt with each stack held to two cut
+columns (0.14 to 0.17 um wide), and routing was run again on the same placement. Global
+routing had 12% more resource (3,817,623 against 3,409,057) and repair left setup at +3.1 ps
+and hold at +28.1 ps at SS. The first detailed-route pass ended with fewer than half the
+violations, and the M3 shorts all but disappeared::
+
+  [INFO DRT-0199]   Number of violations = 17310.
+  Viol/Layer    M1     M2     V2     M3 ...
+  Short          0   1670     29    308 ...
+  Recheck       10   3154      0   1742 ...
+  eolKeepOut     0   6405      0    453 ...
+
+================================ =============== ===============
+First detailed-route pass        wide stacks     narrow stacks
+================================ =============== ===============
+violations                       38,934          17,310
+M3 shorts                        10,676          308
+M2 end-of-line keep-out          6,516           6,405
+M2 shorts                        1,690           1,670
+================================ =============== ===============
+
+What remains lies on M2, where the cells' pins are reached between the M2 rails, so pin
+access in the densest rows is now the limit. Later passes of this route were not waited for.
+
 Next run
 ========
 
-* Limit each via stack to a narrow array (one or two cut columns) instead of the strap's full
-  width, and widen the M9 pitch toward the plan's 40 um, judging the drop with sign-off's ir
-  check on the workload's power rather than a flat activity.
+* Work on M2 pin access in the densest rows: cell padding or a lower placement density for
+  the engines, and a global-route adjustment on M2, judged at the first detailed-route pass.
+* Judge the drop with sign-off's ir check on the workload's power rather than a flat activity,
+  now that the stacks are narrow.
 * Redo placement and the tree on the current RTL (the pass above used the netlist from before
   the engine's constant-index writes, which is logically the same) and judge the next
   detailed route at its first pass before letting it run.

@@ -19,6 +19,7 @@ place 4 (CI, narrow vias) scan stitching  +25.7     0         +10.6    -        
 back end 1, clock tree    clock tree      +18.7     0         +24.4    -          -      1,884 hold buffers
 back end 1, global route  global route    +0.5      0         +27.3    0          -      -
 back end 1, detailed      detailed route  -         -         -        0          38,934 -
+back end 2, narrow vias   detailed route  +3.1      0         +28.1    0          17,310 -
 ========================= =============== ========= ========= ======== ========== ====== =================
 
 Place 1 used a stand-in extractor and no setup repair, and its worst paths all started at the
@@ -32,5 +33,6 @@ power grid's via stacks were narrowed, through scan stitching (placement alone g
 it took 38.9 minutes.
 
 The back-end rows are the first pass on place 2's database (runs/backend-first-pass.rst).
-Hold is the worst hold slack at SS. The detailed route row gives the violation count after
+Back end 2 is the same placement with the power grid rebuilt with narrow via stacks; its slack
+figures are from after repair at global route. Hold is the worst hold slack at SS. The detailed route row gives the violation count after
 the router's first iteration; the run stopped in its second.

@@ -77,7 +77,7 @@ keeps them (`$FLOW_HOME/platforms/asap7`); none is copied into the repository.
 
 | Item | Status |
 |---|---|
-| Detailed routing | did not converge in the first pass (38,934 violations after its first iteration); the power grid's via stacks are as wide as the M9 straps and wall off about a quarter of the M3, M5 and M7 tracks (runs/backend-first-pass.rst) |
+| Detailed routing | has not converged: 38,934 violations after the first pass with via stacks as wide as the M9 straps, 17,310 after narrowing the stacks; the rest is M2 pin access in dense rows (runs/backend-first-pass.rst) |
 | GDS, final netlist, SPEF, LEF and Liberty views | not built yet, since routing has not finished |
 | Whole sign-off run | not run yet; lock, design, bench, coverage, mutants, size and gate-level simulation of the synthesized netlist pass, and structure, crossings and equivalence pass on the scan-stitched database |
 | Clock insertion delay at SS | 355.1 ps against 350 ps on estimated parasitics |
