@@ -6,7 +6,7 @@ SIGNOFF ?= signoff
 CONFIG := signoff/bfm.toml
 BUILD := build
 
-.PHONY: all check model-test cases cases-check bench early-check signoff help
+.PHONY: all check model-test cases cases-check bench early-check signoff picture help
 
 all: check
 
@@ -34,11 +34,17 @@ include flow/flow.mk
 
 check: model-test cases-check bench scan early-check floorplan-check
 
-# Whole sign-off from a clean checkout
+# Whole sign-off from a clean checkout: the project's own post-layout scripts, the hand-off
+# views, then the sign-off command's whole run
 signoff: gds
-	$(SIGNOFF) run $(CONFIG) -j 8
 	CORNER=SS openroad -no_init -no_splash -exit scripts/clock_tree_report.tcl
 	CORNER=FF openroad -no_init -no_splash -exit scripts/clock_tree_report.tcl
 	openroad -no_init -no_splash -exit scripts/slvt_share.tcl
 	scripts/scan_shift_sim.sh
 	scripts/xcheck.sh
+	$(MAKE) views
+	$(SIGNOFF) run $(CONFIG) -j 8
+
+# The routed layout picture committed under runs/ (written by flow/route_image.py)
+picture: $(FLOW_DIR)/final.gds
+	$(KLAYOUT_PYTHON) flow/route_image.py $< runs/layout_routed.png

@@ -79,11 +79,59 @@ foreach inst [macro_insts] {
 }
 puts "cts: [dict size $sram_clocks] SRAM macros off the clock during tree building"
 
+# The clock gates take the fastest flavour, since every gated register's insertion delay
+# passes through one (the latest sink sat behind an engine's gate, 355 ps at SS against the
+# 350 ps limit, in the first back-end pass).
+set gates 0
+foreach inst [$block getInsts] {
+    set name [[$inst getMaster] getName]
+    if {[regexp {^(ICGx[0-9]+)_ASAP7_75t_L$} $name -> size]} {
+        $inst swapMaster [$db findMaster ${size}_ASAP7_75t_SL]
+        incr gates
+    }
+}
+puts "cts: $gates clock gates in the SLVT flavour"
+
+# A small buffer at each clock pin, so that the port's driver sees one small input rather
+# than the wire to the tree's root (42 ps of clk_core's insertion delay was the port's own in
+# the first pass), and so that every switching port has a buffer.
+set port_master [$db findMaster BUFx4f_ASAP7_75t_SL]
+set core [$block getCoreArea]
+foreach name {clk_core clk_reg} {
+    set clock_port [$block findBTerm $name]
+    set port_net [$clock_port getNet]
+    set port_buffer [odb::dbInst_create $block $port_master ${name}_port_buffer]
+    set pin_box [$clock_port getBBox]
+    set x [expr {max([$core xMin], min(([$pin_box xMin] + [$pin_box xMax]) / 2, [$core xMax] - [$port_master getWidth]))}]
+    set y [expr {max([$core yMin], min(([$pin_box yMin] + [$pin_box yMax]) / 2, [$core yMax] - [$port_master getHeight]))}]
+    $port_buffer setLocation $x $y
+    $port_buffer setPlacementStatus PLACED
+    set tree_net [odb::dbNet_create $block ${name}_tree]
+    $tree_net setSigType CLOCK
+    foreach iterm [$port_net getITerms] {
+        $iterm disconnect
+        $iterm connect $tree_net
+    }
+    foreach iterm [$port_buffer getITerms] {
+        if {[$iterm isInputSignal]} {
+            $iterm connect $port_net
+        } elseif {[$iterm isOutputSignal]} {
+            $iterm connect $tree_net
+        }
+    }
+}
+global_connect
+detailed_placement
+
 # Build the trees
 estimate_parasitics -placement
 set buffers {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
+# Clusters of at most 20 registers within 50 um: the builder's own clustering by buffer load
+# gave five levels under an engine's clock gate and 355 ps at SS; these gave four, and with
+# the two changes above, 339 ps on estimated parasitics.
 clock_tree_synthesis -buf_list $buffers -root_buf BUFx16f_ASAP7_75t_SL \
-    -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load
+    -sink_clustering_enable -sink_clustering_size 20 -sink_clustering_max_diameter 50 \
+    -repair_clock_nets -dont_use_dummy_load
 
 # Hang each SRAM on the register tree. A buffer fed from the same net as the nearest leaf
 # buffer arrives with the registers that the leaf drives. It is a size up from the tree's
@@ -108,9 +156,18 @@ if {![llength $leaves]} {
 }
 set sram_buffer [$db findMaster BUFx16f_ASAP7_75t_SL]
 dict for {inst pins} $sram_clocks {
+    # The buffer stands just outside the macro's halo on the side of its clock pin, at the
+    # pin's height. Placed on the pin itself, legalisation moved one 43 um away, and its
+    # SRAM became the latest sink.
     set pin_box [[$inst findITerm [lindex $pins 0]] getBBox]
-    set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+    set macro_box [$inst getBBox]
+    set halo_dbu [expr {round($halo * [$block getDbUnitsPerMicron])}]
     set y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+    if {([$pin_box xMin] + [$pin_box xMax]) / 2 - [$macro_box xMin] < [$macro_box xMax] - ([$pin_box xMin] + [$pin_box xMax]) / 2} {
+        set x [expr {[$macro_box xMin] - $halo_dbu - [$sram_buffer getWidth]}]
+    } else {
+        set x [expr {[$macro_box xMax] + $halo_dbu}]
+    }
     set nearest ""
     set nearest_distance inf
     foreach leaf $leaves {

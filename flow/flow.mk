@@ -94,10 +94,11 @@ STREAM_LEFS := $(ASAP7)/lef/asap7_tech_1x_201209.lef \
     $(ASAP7)/lef/fakeram_256x64.lef $(ASAP7)/lef/fakeregfile_128x64.lef
 STREAM_GDS := $(foreach vt,L R SL,$(ASAP7)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
-.PHONY: scan cts route final gds
+.PHONY: scan cts grt route final gds
 
 scan: $(FLOW_DIR)/scan.odb
 cts: $(FLOW_DIR)/cts.odb
+grt: $(FLOW_DIR)/grt.odb
 route: $(FLOW_DIR)/route.odb
 final gds: $(FLOW_DIR)/final.gds
 
@@ -115,11 +116,18 @@ $(FLOW_DIR)/cts.odb: $(FLOW_DIR)/cts.inputs
 	@echo "flow: clock tree"
 	$(OPENROAD) -no_init -no_splash -exit flow/cts.tcl 2>&1 | tee $(FLOW_DIR)/cts.log; exit $${PIPESTATUS[0]}
 
-$(FLOW_DIR)/route.inputs: $(FLOW_DIR)/cts.odb flow/route.tcl $(FLOW_COMMON) $(SDC_FILE) FORCE
+$(FLOW_DIR)/grt.inputs: $(FLOW_DIR)/cts.odb flow/grt.tcl $(FLOW_COMMON) $(SDC_FILE) FORCE
+	$(inputs_hash)
+
+$(FLOW_DIR)/grt.odb: $(FLOW_DIR)/grt.inputs
+	@echo "flow: global routing"
+	$(OPENROAD) -no_init -no_splash -exit flow/grt.tcl 2>&1 | tee $(FLOW_DIR)/grt.log; exit $${PIPESTATUS[0]}
+
+$(FLOW_DIR)/route.inputs: $(FLOW_DIR)/grt.odb flow/route.tcl $(FLOW_COMMON) FORCE
 	$(inputs_hash)
 
 $(FLOW_DIR)/route.odb: $(FLOW_DIR)/route.inputs
-	@echo "flow: routing"
+	@echo "flow: detailed routing"
 	$(OPENROAD) -no_init -no_splash -exit flow/route.tcl 2>&1 | tee $(FLOW_DIR)/route.log; exit $${PIPESTATUS[0]}
 
 $(FLOW_DIR)/final.inputs: $(FLOW_DIR)/route.odb flow/finish.tcl $(FLOW_COMMON) FORCE
@@ -136,3 +144,13 @@ $(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.odb flow/stream.py
 	    --lyt $(ASAP7)/KLayout/asap7.lyt $(addprefix --lef ,$(STREAM_LEFS)) $(addprefix --gds ,$(STREAM_GDS)) \
 	    --allow-empty 'fake.*' 2>&1 | tee $(FLOW_DIR)/stream.log; exit $${PIPESTATUS[0]}
 	mv $@.tmp $@
+
+# Hand-off views, one corner per session
+.PHONY: views
+views: $(FLOW_DIR)/bfm_SS.lib $(FLOW_DIR)/bfm_FF.lib
+
+$(FLOW_DIR)/bfm_SS.lib: $(FLOW_DIR)/final.odb flow/views.tcl
+	VIEW_CORNER=SS $(OPENROAD) -no_init -no_splash -exit flow/views.tcl 2>&1 | tee $(FLOW_DIR)/views_SS.log; exit $${PIPESTATUS[0]}
+
+$(FLOW_DIR)/bfm_FF.lib: $(FLOW_DIR)/final.odb flow/views.tcl
+	VIEW_CORNER=FF $(OPENROAD) -no_init -no_splash -exit flow/views.tcl 2>&1 | tee $(FLOW_DIR)/views_FF.log; exit $${PIPESTATUS[0]}

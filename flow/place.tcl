@@ -50,6 +50,11 @@ set_wire_rc -clock -layer M5
 global_placement -timing_driven -density 0.60 -pad_left 1 -pad_right 1
 estimate_parasitics -placement
 
+# A buffer at every switching port, as the sign-off's electrical check asks. The tool leaves
+# out the clocks, the case-analysed scan enable and test mode, and ports without loads; the
+# clock tree stage buffers the clocks and scan stitching the scan ports.
+buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_L
+
 # Electrical repair, then setup repair at the slow corner
 repair_design
 repair_timing -setup -setup_margin 0 -repair_tns 100

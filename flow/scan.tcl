@@ -232,6 +232,22 @@ dict for {inst clock} $domain {
 }
 puts "scan: $stitched flops on [dict size $orders] chains"
 
+# A buffer at the scan enable and test mode ports, which the placement's port buffering
+# leaves out because case analysis holds them
+foreach name {scan_en test_mode} {
+    set port [$block findBTerm $name]
+    set port_net [$port getNet]
+    set buffered [odb::dbNet_create $block ${name}_buffered]
+    foreach iterm [$port_net getITerms] {
+        $iterm disconnect
+        $iterm connect $buffered
+    }
+    set buffer [add_buffer ${name}_port_buffer {*}[port_location $name]]
+    [$buffer findITerm A] connect $port_net
+    [$buffer findITerm Y] connect $buffered
+    puts "scan: $name buffered at its port"
+}
+
 # Buffer the enable tree and the new chain wires. The enable is held by case analysis
 # in the functional constraints, and a constant net gets no repair, so free it here.
 estimate_parasitics -placement

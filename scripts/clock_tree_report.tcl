@@ -59,6 +59,11 @@ if {$spef ne ""} {
     write_spef $spef
     read_spef $spef
     puts "clock tree: parasitics extracted with $rules into $spef"
+} elseif {[info exists ::env(ESTIMATE)] && $::env(ESTIMATE)} {
+    # For trials before routing only: the limit is judged on a routed, extracted database
+    set_wire_rc -clock -layer M5
+    estimate_parasitics -placement
+    puts "clock tree: parasitics estimated from placement, clock wires on M5 (a trial figure, not the limit's)"
 } else {
     fail "$odb has no routing and no SPEF was given"
 }
