@@ -26,5 +26,5 @@ for number, colour in metals.items():
     view.insert_layer(view.end_layers(), node)
 view.max_hier()
 view.zoom_fit()
-view.save_image(png_file, 1000, 690)
+view.save_image(png_file, 760, 524)
 print(f"image: wrote {png_file}")

@@ -69,5 +69,8 @@ if via_count == 0:
 
 if errors:
     sys.exit(f"stream: {errors} errors, {args.out} not written")
-result.write(args.out)
+# The make rule writes to a temporary name, so the format is given rather than taken from it
+save_options = db.SaveLayoutOptions()
+save_options.format = "GDS2"
+result.write(args.out, save_options)
 print(f"stream: wrote {args.out}")

@@ -82,3 +82,9 @@ reason = "bits 23:22 and 63:35 are reserved and zero in both descriptor word for
 patch = "tests/faults/xcheck_lost_reset.patch"
 command = "scripts/xcheck.sh"
 says = "XCHECK FAIL"
+
+# The outline held from RTL freeze: the die that 53% starting utilization gives at 3:2 for the
+# frozen RTL's measured cell and macro area (runs/rtl-freeze.rst)
+[[goal]]
+figure = "die_area_um2"
+max = 29810.1
