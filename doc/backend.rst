@@ -12,15 +12,30 @@ Target      Script                Reads             Writes
 =========== ===================== ================= ============================================
 ``scan``    ``flow/scan.tcl``     ``place.odb``     ``scan.odb``, ``scan_chains.txt``
 ``cts``     ``flow/cts.tcl``      ``scan.odb``      ``cts.odb``, ``cts_report.txt``
-``route``   ``flow/route.tcl``    ``cts.odb``       ``route.odb``, ``route_drc.rpt``
+``grt``     ``flow/grt.tcl``      ``cts.odb``       ``grt.odb``, ``congestion.rpt``
+``route``   ``flow/route.tcl``    ``grt.odb``       ``route.odb``, ``route_drc.rpt``
 ``final``   ``flow/finish.tcl``,  ``route.odb``     ``final.odb``, ``final.def``, ``final.v``,
             ``flow/stream.py``                      ``final.gds``
+``views``   ``flow/views.tcl``    ``final.odb``,    ``bfm.lef``, ``bfm_SS.lib``, ``bfm_FF.lib``
+                                  ``final.spef``
 =========== ===================== ================= ============================================
 
 ``make final`` (or ``make gds``) builds everything up to the GDS. A stage is rebuilt only
-when the content of its inputs changes, as in the stages before placement. Every stage uses
-four threads, so a run repeats exactly. For a quick trial you can skip timing repair with
-``CTS_REPAIR=0`` or ``ROUTE_REPAIR=0``, and ``STAGE_DIR`` points the scripts at another folder.
+when the content of its inputs changes, as in the stages before placement. Detailed routing
+runs on eight threads and every other stage on four, each count fixed, so a run repeats
+exactly. For a quick trial you can skip timing repair with ``CTS_REPAIR=0`` or
+``ROUTE_REPAIR=0``, and ``STAGE_DIR`` points the scripts at another folder.
+
+Port buffers
+============
+
+The sign-off's electrical check asks for a buffer at every port that switches. Placement
+runs ``buffer_ports`` after global placement, which buffers every data input and output
+(131 and 274 on the frozen RTL). The tool leaves out the clocks, the inputs held by case
+analysis (``scan_en`` and ``test_mode``), the unread ``scan_in`` ports and the constant
+``mac_desc_data`` bits. Scan stitching buffers ``scan_in``, ``scan_out``, ``scan_en`` and
+``test_mode`` beside their ports, and the clock tree stage puts a ``BUFx4f`` beside each
+clock pin.
 
 Scan chains
 ===========
@@ -68,12 +83,16 @@ Clock tree
 
 ``flow/cts.tcl`` builds the trees of ``clk_core`` and ``clk_reg`` with SLVT buffers
 (``BUFx4`` to ``BUFx12f``, a ``BUFx16f`` root) and clock wires estimated on M5
-(``set_wire_rc -clock -layer M5``). The clock enters at the southwest corner, and the tree
-builder adds two repeaters on the trunk to the root.
+(``set_wire_rc -clock -layer M5``). Sinks are clustered in groups of at most 20 within
+50 um, the clock gates are swapped to their SLVT flavour, and each clock pin drives a
+``BUFx4f`` beside it; each of these took delay out of the latest sink's path
+(runs/clock-insertion.rst). The clock enters at the southwest corner, and the tree builder
+adds repeaters and balancing buffers on the trunk to the register tree's root.
 
 The tree builder would put the SRAM clock pins on a tree of their own that arrives early, so
 their pins are disconnected before the tree is built. Each SRAM then gets a ``BUFx16f``
-beside its clock pin, fed from the same net as the leaf buffer nearest to the pin. It arrives
+just outside its halo beside its clock pin, fed from the same net as the leaf buffer nearest
+to that spot. It arrives
 with the registers that the leaf drives. The buffer is a size above the tree's largest
 because an SRAM clock pin (25 fF) loads as much as forty flops.
 
@@ -89,10 +108,12 @@ constraints also time and repair the shift paths from one flop to the next.
 Routing and fill
 ================
 
-``flow/route.tcl`` routes signals on M2 to M7 and clocks on M4 to M7, with the platform's
-adjustment of 0.25 on every layer. Global routing must end without overflow, or the stage
-stops before detailed routing. Setup and hold are repaired once more against the global
-route's parasitics, and the changed nets are routed incrementally. The technology LEF has no
+``flow/grt.tcl`` routes signals on M2 to M7 and clocks on M4 to M7 globally, with the
+platform's adjustment of 0.25 on every layer. Setup and hold are repaired once more against
+the global route's parasitics, the changed nets are routed incrementally, and the stage
+writes ``grt.odb`` with the route guides. ``flow/route.tcl`` runs the detailed router on
+that database on eight threads; the router takes its layers from ``set_routing_layers``
+(this OpenROAD refuses ``-bottom_routing_layer`` with DRT-0509). The technology LEF has no
 antenna rules, so ``check_antennas`` finds nothing and no diodes are inserted.
 
 ``flow/finish.tcl`` fills every row with ``FILLER`` and ``FILLERxp5`` cells in all three
@@ -109,6 +130,9 @@ cells. Any other empty cell, or a layout without vias, stops the stream.
 
 Results
 =======
+
+The figures in this section are the first pass's; the second pass, which finished routing,
+is runs/backend-second-pass.rst.
 
 The figures below are from the first run of the back end on the placed RTL of 51,975 cells
 (setup slack +45.1 ps at SS after placement). The stages ran with the same commands as the
@@ -264,21 +288,20 @@ The clock tree figures above and these demonstrations used a SPEF of the placeme
 Open items
 ==========
 
-These points were open when this record was written:
+The first pass's open points are settled: detailed routing finished (six markers left, from
+the floorplan), the final views and the GDS exist, the routed clock tree is inside its limits
+(311.0 ps and 56.1 ps at SS), the scan shift simulation passes on the final netlist, and every
+stage ran through make. The estimate-based trial that lowered the insertion delay is
+runs/clock-insertion.rst. What stays open, from the second pass and its whole sign-off run
+(runs/backend-second-pass.rst, runs/signoff-first-run.rst):
 
-* Detailed routing had not converged, so ``final.odb``, ``final.def`` and ``final.gds`` were
-  not written, and the routed timing, the routed clock tree and the router's violation count
-  are not known. The first pass left most of its violations on M2 and M3 while M4 to M7 were
-  less than a fifth used. A higher global-route adjustment on M2 and M3, or a lower placement
-  density in the logic, should move wires up before the next run.
-* The insertion delay at SS is 355.1 ps on the placement estimate, over the 350 ps limit. The
-  trunk from the southwest port and the fifth buffer level below engine 0's clock gate are
-  the places to recover it. A buffer at the clock port, with the trees named to the tree
-  builder through ``-clk_nets``, was tried, but the tree builder refused the list of nets
-  (CTS-0056), so it is not in the flow.
-* The stages ran with the make rules' commands but not through make, because make took
-  synthesis to be out of date and would have rebuilt placement.
-* The scan shift simulation passed on the stitched database (``scan.odb``) and has not yet run
-  on the final netlist.
-* Shift mode is not timed separately in the flow. Its hold paths are the ``SI`` hops, which
-  the functional constraints already repair.
+* Six M4 spacing markers where the stacked store macros abut: a gap of one row between the
+  macros of a column, in the floorplan.
+* Hold: the flow repairs against the functional constraints only, so the shift mode's reset
+  pins (-6.8 ps at FF) were never seen; one functional endpoint into the report buffer misses
+  by 2.2 ps at FF.
+* Slew: ten ``SE`` pins of one scan enable branch at 330 ps against 320 ps at FF.
+* An ECO stage for these on the routed database (``flow/eco.tcl``) failed its one trial and is
+  outside the flow.
+* The detailed router ran all 64 iterations at six markers from the seventh; a cap on its
+  iterations waits for the next run.

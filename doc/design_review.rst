@@ -149,15 +149,17 @@ R2       covered: ``workload`` holds 2 x ENGINES low cycles of ``pc_req_ready`` 
 R3       covered: model tests of the directed codes pass, ``mixed`` carries them bit-exact
 R4       covered: ``fill_truncate`` passes; the slot manager's assertion never fired
 R5       covered: ``reset_core`` and ``reset_reg`` pass
-R6       covered by the four-state check (``scripts/xcheck.sh``, passes); gate-level runs from
-         random starts have not run yet
+R6       covered by the four-state check (``scripts/xcheck.sh``, passes) and by sign-off's
+         gate-level runs from three random starts and all ones, which pass on the
+         synthesized and the final netlist (first whole sign-off run)
 R7       covered: ``reset_core`` passes
 R8       covered: ``reset_core`` passes
-R9       the flow's check_power_grid passes at the power grid stage; sign-off's grid and ir
-         checks have not run yet
-R10      the core is 131.5 um tall, so the store stands in three-high columns; the floorplan
-         check passes on the placed database; sign-off's placement and macros checks have not
-         run on a routed layout yet
+R9       sign-off's grid and ir checks pass on the routed layout (first whole sign-off run,
+         runs/signoff-first-run.rst)
+R10      the frozen core is 132.03 um tall, so the store stands in three-high columns
+         (runs/rtl-freeze.rst); the floorplan check and sign-off's placement and macros
+         checks pass. The columns stack their macros with no gap, which leaves six M4
+         spacing markers at the abutments (runs/backend-second-pass.rst): open
 S1-S3    covered: ``reset_core`` passes
 S4       covered: ``sequencer`` passes
 ======== ==================================================================================

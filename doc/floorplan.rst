@@ -26,14 +26,15 @@ on the die edge clear of it.
 =============================== ================ =====================================
 Quantity                        Value            Source
 =============================== ================ =====================================
-Standard cell area              7,147.1 um2      synthesis, run A
+Standard cell area              7,236.8 um2      frozen RTL, floorplan stage
 Macro area                      6,601.1 um2      9 x 16.72 x 42.0 + 8.36 x 33.6 (LEF)
-Core                            197.262 x 131.490 um
-Die                             208.062 x 142.290 um
+Core                            197.910 x 132.030 um
+Die                             208.710 x 142.830 um
 Starting utilization            53.0%            cells and macros over the core
 =============================== ================ =====================================
 
-Run A is the synthesis of the RTL with the stand-in angle extractor, described under Runs.
+These are the frozen RTL's figures (runs/rtl-freeze.rst); from RTL freeze on, the die area
+is held by a goal in the sign-off configuration.
 
 Store arrangement
 =================
@@ -60,18 +61,18 @@ The columns are placed from the east edge of the core, flush with the south edge
 =================== ======== ============ ============ =================================
 Column              Slice    Orientation  x (um)       Pins face
 =================== ======== ============ ============ =================================
-east                2        R0           185.760      shared channel, 16.5 um
-middle              1        MY           152.496      shared channel, 16.5 um
-west                0        R0           135.648      the logic, 27.5 um to the buffer
+east                2        R0           186.192      shared channel, 16.5 um
+middle              1        MY           152.928      shared channel, 16.5 um
+west                0        R0           136.080      the logic, 27.9 um to the buffer
 =================== ======== ============ ============ =================================
 
-The macro rows lie at y = 5.424, 47.424 and 89.424 um (run A). Positions are rounded to
+The macro rows lie at y = 5.424, 47.424 and 89.424 um (frozen RTL). Positions are rounded to
 0.432 um in x and 0.048 um in y, so the pins stay on the M4 and M5 tracks.
 
 The report buffer stands in R0, flush with the north edge of the core and centred under the
 ``mac_rx_*`` pins, with its pins facing west toward the unpacker and the extractor. When the
 store columns reach within a channel of the north edge, the buffer is kept at least one
-channel west of the store. In run A it lies at x = 99.792 um, y = 103.248 um.
+channel west of the store. With the frozen RTL it lies at x = 99.792 um, y = 103.824 um.
 
 Channels, halos and rows
 ========================
@@ -182,4 +183,6 @@ fails unless all of these hold:
 * Supply wires run on M1 and M2 (rails) and M8 and M9 (straps), with only via pads between,
   and every store column has a VDD and a VSS strap over it.
 
-Scan chains are not yet stitched, so their settings are not checked.
+On the scan-stitched database it also traces the eight chains from ``scan_in`` to
+``scan_out``: seven on ``clk_core`` and one on ``clk_reg``, each on one clock, every scan flop
+on a chain, and none ending on a synchronizer's first stage.

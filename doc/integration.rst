@@ -15,10 +15,13 @@ View                    Built by                                 Notes
 ======================= ======================================== ===========================
 GDS                     ``make gds``                             cells kept as instances,
                                                                  SRAM macros as abstracts
-LEF                     not built yet                            see Open items
-Liberty                 not built yet                            one view per corner,
-                                                                 each written in its own
-                                                                 session
+LEF                     ``make views`` (``bfm.lef``)             abstract, 208.71 x 142.83
+                                                                 um, occupied layers bloated
+Liberty                 ``make views`` (``bfm_SS.lib``,          one view per corner,
+                        ``bfm_FF.lib``)                          each written in its own
+                                                                 session, from the flow's
+                                                                 extraction; ports with a
+                                                                 sharp edge (no driver)
 Netlist                 ``make gds`` (final database)            scan chains stitched
 SPEF                    the sign-off run's extraction            slow and fast corners
 SDC                     ``constraints/func.sdc``,                one file per mode

@@ -60,3 +60,19 @@ farthest from the clock pin; their path is the port buffer, one wire repeater, t
 buffers that the tree builder adds to balance the register tree against the gated branches,
 and five tree levels. These figures are estimates: the limit is judged on the routed,
 extracted database (see the runs table).
+
+On the routed layout
+====================
+
+The second pass built its tree with all four changes on its own scan-stitched database (the
+frozen RTL with port buffers), where the estimate gave 341.8 ps and 45.7 ps of skew. On the
+routed, extracted database (``scripts/clock_tree_report.tcl`` on ``build/flow/final.odb``,
+parasitics extracted with the platform's rules)::
+
+    CLOCK TREE PASS SS: insertion 311.0 ps (limit 350.0), skew 56.1 ps (limit 80.0)
+    CLOCK TREE PASS FF: insertion 218.4 ps (limit 350.0), skew 52.6 ps (limit 80.0)
+
+The latest sink at SS is ``pc_rsp_slot[0]_reg``, the earliest
+``g_engine[0].u_givens.context_tag[21]_reg`` (255.0 ps); 7,167 sinks including the 11 SRAM
+clock pins. The routed figure is 31 ps below the estimate; the cause of the difference was not
+examined.

@@ -20,6 +20,12 @@ back end 1, clock tree    clock tree      +18.7     0         +24.4    -        
 back end 1, global route  global route    +0.5      0         +27.3    0          -      -
 back end 1, detailed      detailed route  -         -         -        0          38,934 -
 back end 2, narrow vias   detailed route  +3.1      0         +28.1    0          17,310 -
+place 5 (port buffers)    placement       +31.6     0         -        -          -      51,566 cells
+back end 3, scan          scan stitching  +25.7     0         +10.6    -          -      7,238 scan flops
+back end 3, clock tree    clock tree      +0.4      0         +20.7    -          -      14,347 um2 (55%)
+back end 3, global route  global route    +1.5      0         +28.2    0          -      -
+back end 3, routed        GDS             +1.7      0         +26.4    0          6      14,355 um2 (55%)
+sign-off run 1 (whole)    sign-off        +1.7      0         -6.8     -          6, 85  7,656 um2 cells
 ========================= =============== ========= ========= ======== ========== ====== =================
 
 Place 1 used a stand-in extractor and no setup repair, and its worst paths all started at the
@@ -36,3 +42,17 @@ The back-end rows are the first pass on place 2's database (runs/backend-first-p
 Back end 2 is the same placement with the power grid rebuilt with narrow via stacks; its slack
 figures are from after repair at global route. Hold is the worst hold slack at SS. The detailed route row gives the violation count after
 the router's first iteration; the run stopped in its second.
+
+Place 5 and back end 3 are the frozen RTL through the committed flow of the second pass
+(runs/backend-second-pass.rst): ports buffered, the clock tree stage of
+runs/clock-insertion.rst, and detailed routing run to its end. Its routed row is from the
+flow's own extraction (``final_report.txt``): the fast corner's hold is -2.2 ps at one
+endpoint (into the report buffer macro), and its DRC column is the router's six markers,
+which the floorplan causes. Area is cells and macros; the percentage is of the core.
+
+Sign-off run 1 is ``signoff run signoff/bfm.toml -j 8 --record`` on back end 3's layout
+(runs/signoff-first-run.rst). Its hold figure is the worst over both modes and all corners
+(shift mode, FF), and its DRC column gives the routing check's six markers and the deck's 85
+M7.W.2 markers. ``runs/signoff.csv`` holds that run's main figures; it is written by the
+sign-off command's ``--record`` and not edited by hand. ``runs/layout_routed.png`` is drawn
+from that layout's GDS by ``make picture`` (flow/route_image.py).
