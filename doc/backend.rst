@@ -105,6 +105,20 @@ the new cells.
 The ``SI`` pins keep an unconditional hold check in the cell library, so the functional
 constraints also time and repair the shift paths from one flop to the next.
 
+ECO on the routed database
+==========================
+
+The ECO is not yet a stage of the flow: its second trial had not finished when this was
+written (runs/signoff-first-run.rst). ``flow/route_spef.tcl`` extracts the routed database's parasitics in a session of its own,
+because extraction drops the router's patches from the database it runs on (an ECO that
+extracted in its own session left the detailed router at 796,753 markers halfway through its
+first pass). ``flow/eco.tcl`` then reads the routed database and that SPEF at both corners,
+lifts the scan enable's case analysis for electrical repair, repairs setup and hold with a
+hold margin of 10 ps, and puts two buffers ahead of each reset synchronizer's first flop, whose
+hold only the shift mode times. Only new and resized cells move in legalisation. The wiring
+of every net whose pins, cells or places changed is taken out, and the changes are routed
+incrementally, the detailed router stopping after eight iterations.
+
 Routing and fill
 ================
 

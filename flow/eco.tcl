@@ -1,9 +1,11 @@
 # ECO on the routed database: electrical, hold and setup repair against the extracted
 # parasitics at both corners, then incremental global and detailed routing of what changed.
 #
-# Not yet part of the flow. Its one trial, on a copy of the second pass's routed database,
-# inserted 50 hold buffers and then stood at 796,753 markers halfway through its first
-# detailed-route pass, and was stopped (runs/signoff-first-run.rst).
+# Not yet a stage of the flow (make eco builds it on its own; the final stage reads the
+# routed database). Its first trial extracted the parasitics in this session; extraction
+# dropped the router's patches, and the detailed route then stood at 796,753 markers halfway
+# through its first pass. The parasitics now come from flow/route_spef.tcl, and the second
+# trial's first detailed-route pass ended at 241 markers (runs/signoff-first-run.rst).
 
 source flow/common.tcl
 set stage_dir [expr {[info exists ::env(STAGE_DIR)] ? $::env(STAGE_DIR) : $build}]
@@ -27,12 +29,14 @@ set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1e-10
 set_routing_layers -signal $min_layer-$max_layer -clock M4-$max_layer
 set block [ord::get_db_block]
 
-# Parasitics extracted from the routing, one SPEF read for each corner
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $stage_dir/eco_before.spef
+# Parasitics of this routing, extracted in another session: extraction drops the router's
+# patches from the database it runs on
+set spef $stage_dir/route.spef
+if {![file readable $spef]} {
+    stop "missing $spef"
+}
 foreach corner {slow fast} {
-    read_spef -corner $corner $stage_dir/eco_before.spef
+    read_spef -corner $corner $spef
 }
 
 proc report_state {label} {
@@ -50,6 +54,23 @@ proc report_state {label} {
 }
 report_state "before repair"
 
+# Pins and places of every routed net, so that the nets that the repair touches or whose
+# cells move can be found and routed again
+proc net_signature {net} {
+    set pins {}
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        lappend pins "[$inst getName]/[[$iterm getMTerm] getName] [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]"
+    }
+    return [lsort $pins]
+}
+set signatures {}
+foreach net [$block getNets] {
+    if {[$net getWire] ne "NULL" && ![$net isSpecial]} {
+        dict set signatures [$net getName] [net_signature $net]
+    }
+}
+
 # Only new and resized cells may move in legalisation
 set fixed {}
 foreach inst [$block getInsts] {
@@ -66,6 +87,32 @@ repair_design
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 repair_timing -setup -setup_margin 0
 repair_timing -hold -hold_margin $hold_margin
+
+# The shift mode times the reset pins as tester inputs with a minimum delay of 0, while the
+# functional constraints, the only ones that the repair reads, give them no hold relation.
+# The first whole sign-off run found them 6.8 ps short at FF, so two buffers go ahead of each
+# synchronizer's first flop (about 20 ps at FF; the functional bound on the path is 941 ps).
+set hold_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+foreach sync {u_core_reset u_reg_reset} {
+    set iterm [$block findITerm ${sync}.meta_reg/D]
+    if {$iterm eq "NULL"} {
+        stop "no ${sync}.meta_reg/D"
+    }
+    set location [[$iterm getInst] getLocation]
+    set net [$iterm getNet]
+    foreach stage {0 1} {
+        set buffer [odb::dbInst_create $block $hold_master ${sync}_shift_hold_$stage]
+        $buffer setLocation {*}$location
+        $buffer setPlacementStatus PLACED
+        set next [odb::dbNet_create $block ${sync}_shift_hold_net_$stage]
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm Y] connect $next
+        set net $next
+    }
+    $iterm disconnect
+    $iterm connect $net
+    puts "eco: two hold buffers ahead of ${sync}.meta_reg/D"
+}
 foreach inst $fixed {
     if {[$inst getPlacementStatus] eq "PLACED"} {
         $inst setPlacementStatus LOCKED
@@ -79,6 +126,17 @@ foreach inst $fixed {
 }
 check_placement -verbose
 global_connect
+
+# A changed net keeps no old wire: its wiring is taken out and routed again
+set rerouted 0
+foreach net [$block getNets] {
+    set name [$net getName]
+    if {[dict exists $signatures $name] && [$net getWire] ne "NULL" && [net_signature $net] ne [dict get $signatures $name]} {
+        odb::dbWire_destroy [$net getWire]
+        incr rerouted
+    }
+}
+puts "eco: wiring of $rerouted changed nets taken out"
 global_route -end_incremental
 
 # Route what changed; the store's six pin markers (see the runs record) are no router's to

@@ -112,9 +112,26 @@ misses: parasitics extracted and read for each corner, the scan enable's case an
 for electrical repair, repair at both corners (one slew violation found, no setup violation,
 132 hold endpoints with the 10 ps margin, 50 hold buffers), legalisation of the 123 new cells
 with the others locked, incremental global routing, then detailed routing. The detailed
-router stood at 796,753 markers at half of its first pass, so the trial was stopped; the
-cause was not found in the time left. The script is committed, outside the flow, as the start
-of the next session's ECO stage.
+router stood at 796,753 markers at half of its first pass, so the trial was stopped.
+
+Diagnosis: the script extracted the parasitics in the same session, and extraction drops the
+router's patches from the database it runs on. A repeat with the parasitics read from the
+flow's own extraction of the same wires (``final.spef``) stood at 78 markers at half of its
+first pass. The script now reads a SPEF written by ``flow/route_spef.tcl`` in a session of
+its own, takes out the wiring of every net whose pins, cells or places changed, and puts two
+buffers ahead of each reset synchronizer's first flop for the shift mode's hold.
+
+Second trial, ``make eco`` on the routed database of the second pass: the same repair as the
+first (one slew violation found, no setup violation, 50 hold buffers), the four reset
+buffers, wiring of 2 changed nets taken out, then detailed routing::
+
+    [INFO DRT-0199]   Number of violations = 241.      (0th iteration, 13.5 minutes)
+    Short 57 on M2 and 39 on M3, Metal Spacing 36 on M2 and 13 on M1, eolKeepOut 21 on M2
+    and 18 on M3, and a few others
+
+Each of its iterations takes about as long as the first over the whole die, so it could not
+end, be filled and be signed off again inside this session; its result is in the runs table
+if it finished, and the flow's final stage still reads the routed database without the ECO.
 
 Own scripts on the same layout
 ==============================
