@@ -4,8 +4,9 @@
 # Not yet a stage of the flow (make eco builds it on its own; the final stage reads the
 # routed database). Its first trial extracted the parasitics in this session; extraction
 # dropped the router's patches, and the detailed route then stood at 796,753 markers halfway
-# through its first pass. The parasitics now come from flow/route_spef.tcl, and the second
-# trial's first detailed-route pass ended at 241 markers (runs/signoff-first-run.rst).
+# through its first pass. The parasitics now come from flow/route_spef.tcl; the second trial
+# routed back to the store's six markers and mended every hold miss, but not the scan enable
+# slews (runs/signoff-first-run.rst).
 
 source flow/common.tcl
 set stage_dir [expr {[info exists ::env(STAGE_DIR)] ? $::env(STAGE_DIR) : $build}]

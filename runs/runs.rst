@@ -26,6 +26,7 @@ back end 3, clock tree    clock tree      +0.4      0         +20.7    -        
 back end 3, global route  global route    +1.5      0         +28.2    0          -      -
 back end 3, routed        GDS             +1.7      0         +26.4    0          6      14,355 um2 (55%)
 sign-off run 1 (whole)    sign-off        +1.7      0         -6.8     -          6, 85  7,656 um2 cells
+ECO trial 2 (not in flow) ECO, filled     +1.8      0         +7.6 FF  -          6      54 cells added
 ========================= =============== ========= ========= ======== ========== ====== =================
 
 Place 1 used a stand-in extractor and no setup repair, and its worst paths all started at the
@@ -56,3 +57,8 @@ Sign-off run 1 is ``signoff run signoff/bfm.toml -j 8 --record`` on back end 3's
 M7.W.2 markers. ``runs/signoff.csv`` holds that run's main figures; it is written by the
 sign-off command's ``--record`` and not edited by hand. ``runs/layout_routed.png`` is drawn
 from that layout's GDS by ``make picture`` (flow/route_image.py).
+
+ECO trial 2 is ``make eco`` (``flow/eco.tcl``) on back end 3's routed database, filled on a
+copy; its slack figures are the flow's own extraction, and ``signoff run --only
+slack,electrical,routing`` on it passed slack in every mode and corner but still failed the
+ten scan-enable slews (runs/signoff-first-run.rst). It is not part of the flow yet.

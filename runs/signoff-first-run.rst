@@ -129,9 +129,26 @@ buffers, wiring of 2 changed nets taken out, then detailed routing::
     Short 57 on M2 and 39 on M3, Metal Spacing 36 on M2 and 13 on M1, eolKeepOut 21 on M2
     and 18 on M3, and a few others
 
-Each of its iterations takes about as long as the first over the whole die, so it could not
-end, be filled and be signed off again inside this session; its result is in the runs table
-if it finished, and the flow's final stage still reads the routed database without the ECO.
+    [INFO DRT-0199]   Number of violations = 63.       (1st iteration)
+    [INFO DRT-0199]   Number of violations = 6.        (from the 3rd; the store's six markers)
+    eco: 6 violations after detailed route
+
+The stage took 38 minutes. A copy of its database was filled with ``flow/finish.tcl``
+(``STAGE_DIR``), whose own extraction gave setup +1.8 ps and hold +32.5 ps at SS, setup
++222.4 ps and hold +7.6 ps at FF, and a sign-off run of the checks that it was meant to mend,
+``signoff run --only slack,electrical,routing`` with the configuration pointed at that copy,
+gave::
+
+    PASS  slack        36 of 36 items passed
+    FAIL  electrical   11 of 13 items passed
+          fail slew/func/FF: 10 pins over; worst sta_threshold[149]_reg/SE 0.3304 ns (at most 0.32)
+          fail slew/shift/FF: 10 pins over (the same pins)
+
+So the ECO mends every hold miss in both modes, and leaves the slew unchanged: its electrical
+repair found one slew violation and did not touch these ten ``SE`` pins, which miss only
+against the FF library's 320 ps. Why the repair passed them over was not found in this
+session. The ECO is not yet a stage of the flow: the flow's final stage still reads the
+routed database, and sign-off run 1 above is of that layout.
 
 Own scripts on the same layout
 ==============================
