@@ -143,6 +143,8 @@ gave::
     FAIL  electrical   11 of 13 items passed
           fail slew/func/FF: 10 pins over; worst sta_threshold[149]_reg/SE 0.3304 ns (at most 0.32)
           fail slew/shift/FF: 10 pins over (the same pins)
+    FAIL  routing      5 of 6 items passed
+          fail rules/Metal_Spacing/M4: 6 (the store's six markers, no other)
 
 So the ECO mends every hold miss in both modes, and leaves the slew unchanged: its electrical
 repair found one slew violation and did not touch these ten ``SE`` pins, which miss only
