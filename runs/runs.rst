@@ -58,7 +58,7 @@ M7.W.2 markers. ``runs/signoff.csv`` holds that run's main figures; it is writte
 sign-off command's ``--record`` and not edited by hand. ``runs/layout_routed.png`` is drawn
 from that layout's GDS by ``make picture`` (flow/route_image.py).
 
-ECO trial 2 is ``make eco`` (``flow/eco.tcl``) on back end 3's routed database, filled on a
+ECO trial 2 is ``flow/route_spef.tcl`` and then ``flow/eco.tcl`` on back end 3's routed database, filled on a
 copy; its slack figures are the flow's own extraction, and ``signoff run --only
 slack,electrical,routing`` on it passed slack in every mode and corner but still failed the
 ten scan-enable slews (runs/signoff-first-run.rst). It is not part of the flow yet.

@@ -121,7 +121,8 @@ first pass. The script now reads a SPEF written by ``flow/route_spef.tcl`` in a 
 its own, takes out the wiring of every net whose pins, cells or places changed, and puts two
 buffers ahead of each reset synchronizer's first flop for the shift mode's hold.
 
-Second trial, ``make eco`` on the routed database of the second pass: the same repair as the
+Second trial, ``flow/route_spef.tcl`` and then ``flow/eco.tcl`` on the routed database of
+the second pass (through a make rule that is not committed; the scripts are): the same repair as the
 first (one slew violation found, no setup violation, 50 hold buffers), the four reset
 buffers, wiring of 2 changed nets taken out, then detailed routing::
 

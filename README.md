@@ -114,7 +114,7 @@ keeps them (`$FLOW_HOME/platforms/asap7`); none is copied into the repository.
 | DRC | 85 markers of M7.W.2 (M7 wider than 640 nm horizontally) around the report buffer macro, in the 63 of 315 windows that the deck sampled: a query of the power grid database finds 2,720 M6-M7 and M7-M8 vias of the macros' grid with eight cut columns, 830 nm of M7, over the report buffer and all three store columns, while the core grid's stacks are held to two cut columns. The fix is the same two-column limit on the macro grid's connection; it needs a whole new run. |
 | Hold at FF | functional mode -2.2 ps (one endpoint into the report buffer macro); shift mode -6.8 ps at FF and -1.0 ps at TT on the reset pins into their synchronizers, which the flow's repair (functional constraints only) does not see |
 | Slew at FF | 10 `SE` pins on the scan enable tree at 330 ps against 320 ps; the tree was repaired on placement estimates |
-| ECO stage | `flow/eco.tcl` (with `flow/route_spef.tcl`, `make eco`) repairs the routed database and adds hold buffers for the shift mode's reset pins. Its first trial failed because it extracted parasitics in its own session, which drops the router's patches (796,753 markers). The second routed back to the store's six markers in 38 minutes, and `signoff run --only slack,electrical,routing` on a filled copy passed slack in both modes at every corner, but the ten scan-enable slews stayed. It is not yet a stage of the flow, so the whole sign-off run's figures above are without it (runs/signoff-first-run.rst). |
+| ECO stage | `flow/eco.tcl`, run after `flow/route_spef.tcl` (each with `openroad -no_init -no_splash -exit`; no make rule yet), repairs the routed database and adds hold buffers for the shift mode's reset pins. Its first trial failed because it extracted parasitics in its own session, which drops the router's patches (796,753 markers). The second routed back to the store's six markers in 38 minutes, and `signoff run --only slack,electrical,routing` on a filled copy passed slack in both modes at every corner, but the ten scan-enable slews stayed. It is not yet a stage of the flow, so the whole sign-off run's figures above are without it (runs/signoff-first-run.rst). |
 | Detailed routing time | the router ran all 64 iterations (113 minutes on eight threads) although it stood at six markers from the seventh; a cap on the iterations waits for the next whole run |
 | Flat timing across a hierarchy | not applicable: the design is one flat level |
 | Duplicated setup | the clock tree, global route, finish and ECO scripts repeat the same two-corner library and constraint setup and slack report (the duplicates tool lists six such pairs); one shared procedure waits for the next whole run, since a change to the shared scripts reruns every stage |
