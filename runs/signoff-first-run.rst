@@ -122,7 +122,7 @@ its own, takes out the wiring of every net whose pins, cells or places changed, 
 buffers ahead of each reset synchronizer's first flop for the shift mode's hold.
 
 Second trial, ``flow/route_spef.tcl`` and then ``flow/eco.tcl`` on the routed database of
-the second pass (through a make rule that is not committed; the scripts are): the same repair as the
+the second pass, run through a make rule that is not committed: the same repair as the
 first (one slew violation found, no setup violation, 50 hold buffers), the four reset
 buffers, wiring of 2 changed nets taken out, then detailed routing::
 
