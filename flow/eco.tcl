@@ -6,8 +6,8 @@
 # trial extracted the parasitics in this session; extraction dropped the router's patches, and
 # the detailed route then stood at 796,753 markers halfway through its first pass. The
 # parasitics now come from flow/route_spef.tcl; the second trial routed back to the store's
-# six markers and mended every hold miss, but not the scan enable slews (runs/signoff-first-
-# run.rst).
+# six markers and mended every hold miss, but not the scan enable slews
+# (runs/signoff-first-run.rst).
 
 source flow/common.tcl
 set stage_dir [expr {[info exists ::env(STAGE_DIR)] ? $::env(STAGE_DIR) : $build}]
