@@ -1,5 +1,4 @@
 # Dalhousie-BFM block limits, from the requirements (Requirements 1 to 7 and the exit criteria).
-# The outline joins these at RTL freeze as a goal on die_area_um2.
 kind = "block"
 kit = "asap7"
 
@@ -69,3 +68,9 @@ output_ns = [0.0, 2.0]
 figure = "burst_cycles_at_two_engines"
 value = "bench_burst_cycles * bench_engines / 2"
 max = 2400
+
+# Outline fixed at RTL freeze: a 3:2 die at 53% starting utilization of the frozen RTL's
+# 7,236.8 um2 of cells and 6,601.1 um2 of macros, with the core margins (Requirements 6)
+[[goal]]
+figure = "die_area_um2"
+max = 29810.1
