@@ -11,7 +11,7 @@ BUILD := build
 all: check
 
 help:
-	@echo "make check      model tests, bench, mutants, flow to placement, early sign-off, floorplan check"
+	@echo "make check      model tests, bench, mutants, flow to global placement, early sign-off, floorplan check"
 	@echo "make signoff    whole flow to GDS and a full sign-off run"
 
 # Reference model
@@ -32,7 +32,7 @@ bench:
 
 include flow/flow.mk
 
-check: model-test cases-check bench scan early-check floorplan-check
+check: model-test cases-check bench ci-scan early-check floorplan-check
 
 # Whole sign-off from a clean checkout: the project's own post-layout scripts, the hand-off
 # views, then the sign-off command's whole run

@@ -2,23 +2,28 @@
 Dalhousie-BFM Back End
 =========================
 
-The back end takes the placed database through scan stitching, the clock tree, routing and
-fill to the final database, DEF and GDS. Each stage is one OpenROAD script that reads the
-previous stage's database from ``build/flow`` and writes its own, so you can restart the flow
-at any stage.
+The back end takes the placed database through scan stitching, the clock tree, routing, an
+ECO on the routed database and fill to the final database, DEF and GDS. Each stage is one
+OpenROAD script that reads the previous stage's database from ``build/flow`` and writes its
+own, so you can restart the flow at any stage.
 
-=========== ===================== ================= ============================================
-Target      Script                Reads             Writes
-=========== ===================== ================= ============================================
-``scan``    ``flow/scan.tcl``     ``place.odb``     ``scan.odb``, ``scan_chains.txt``
-``cts``     ``flow/cts.tcl``      ``scan.odb``      ``cts.odb``, ``cts_report.txt``
-``grt``     ``flow/grt.tcl``      ``cts.odb``       ``grt.odb``, ``congestion.rpt``
-``route``   ``flow/route.tcl``    ``grt.odb``       ``route.odb``, ``route_drc.rpt``
-``final``   ``flow/finish.tcl``,  ``route.odb``     ``final.odb``, ``final.def``, ``final.v``,
-            ``flow/stream.py``                      ``final.gds``
-``views``   ``flow/views.tcl``    ``final.odb``,    ``bfm.lef``, ``bfm_SS.lib``, ``bfm_FF.lib``
-                                  ``final.spef``
-=========== ===================== ================= ============================================
+=============== ========================= ================= ============================================
+Target          Script                    Reads             Writes
+=============== ========================= ================= ============================================
+``gpl``         ``flow/gpl.tcl``          ``pdn.odb``       ``gpl.odb``
+``place``       ``flow/place.tcl``        ``gpl.odb``       ``place.odb``, ``place_report.txt``
+``scan``        ``flow/scan.tcl``         ``place.odb``     ``scan.odb``, ``scan_chains.txt``
+``cts``         ``flow/cts.tcl``          ``scan.odb``      ``cts.odb``, ``cts_report.txt``
+``grt``         ``flow/grt.tcl``          ``cts.odb``       ``grt.odb``, ``congestion.rpt``
+``route``       ``flow/route.tcl``        ``grt.odb``       ``route.odb``, ``route_drc.rpt``
+(extraction)    ``flow/route_spef.tcl``   ``route.odb``     ``route.spef``
+``eco``         ``flow/eco.tcl``          ``route.odb``,    ``eco.odb``, ``eco_drc.rpt``
+                                          ``route.spef``
+``final``       ``flow/finish.tcl``,      ``eco.odb``       ``final.odb``, ``final.def``, ``final.v``,
+                ``flow/stream.py``                          ``final.spef``, ``final.gds``
+``views``       ``flow/views.tcl``        ``final.odb``,    the hand-off views
+                                          ``final.spef``
+=============== ========================= ================= ============================================
 
 ``make final`` (or ``make gds``) builds everything up to the GDS. A stage is rebuilt only
 when the content of its inputs changes, as in the stages before placement. Detailed routing
@@ -26,16 +31,22 @@ runs on eight threads and every other stage on four, each count fixed, so a run 
 exactly. For a quick trial you can skip timing repair with ``CTS_REPAIR=0`` or
 ``ROUTE_REPAIR=0``, and ``STAGE_DIR`` points the scripts at another folder.
 
+Every stage reads ``constraints/flow.sdc``: the functional constraints with ``scan_en`` and
+``test_mode`` left free, and the reset pins given the shift mode's hold relation. Held at 0
+by case analysis, the scan enable would be a constant net, which gets no electrical repair,
+and the shift mode's hold on the reset pins would never be seen; both were misses of the
+first whole sign-off run. The sign-off times each mode with its own constraints, which hold
+the test pins by case analysis.
+
 Port buffers
 ============
 
 The sign-off's electrical check asks for a buffer at every port that switches. Placement
-runs ``buffer_ports`` after global placement, which buffers every data input and output
-(131 and 274 on the frozen RTL). The tool leaves out the clocks, the inputs held by case
-analysis (``scan_en`` and ``test_mode``), the unread ``scan_in`` ports and the constant
-``mac_desc_data`` bits. Scan stitching buffers ``scan_in``, ``scan_out``, ``scan_en`` and
-``test_mode`` beside their ports, and the clock tree stage puts a ``BUFx4f`` beside each
-clock pin.
+runs ``buffer_ports`` after global placement, which buffers every data input and output,
+``scan_en`` and ``test_mode`` among them. The tool leaves out the clocks, the unread
+``scan_in`` ports and the constant ``mac_desc_data`` bits. Scan stitching buffers
+``scan_in`` and ``scan_out`` beside their ports, and the clock tree stage puts a ``BUFx4f``
+beside each clock pin.
 
 Scan chains
 ===========
@@ -54,9 +65,9 @@ location:
 5. ``SI`` of each flop takes the previous flop's ``QN``. The chain starts at a buffer beside
    ``scan_in[k]`` and ends at a buffer beside ``scan_out[k]``. The RTL ties ``scan_out`` low,
    so the tie buffers are removed first.
-6. ``repair_design`` buffers the ``scan_en`` tree and the long chain ends. Because
-   ``scan_en`` is held by case analysis in the functional constraints and a constant net gets
-   no repair, the case analysis is lifted for this step only.
+6. ``repair_design`` buffers the long chain ends. The ``scan_en`` tree was built by the
+   placement's repair, and every ``SE`` pin is checked to lead back to the ``scan_en`` port
+   through buffers only.
 
 No chain mixes clocks, so no lockup latch is needed. The SDFH cells have only ``QN``, so each
 flop inverts the data. A chain of odd length delivers the shifted pattern inverted at its
@@ -108,16 +119,14 @@ constraints also time and repair the shift paths from one flop to the next.
 ECO on the routed database
 ==========================
 
-The ECO is not yet a stage of the flow: its second trial had not finished when this was
-written (runs/signoff-first-run.rst). ``flow/route_spef.tcl`` extracts the routed database's parasitics in a session of its own,
-because extraction drops the router's patches from the database it runs on (an ECO that
-extracted in its own session left the detailed router at 796,753 markers halfway through its
-first pass). ``flow/eco.tcl`` then reads the routed database and that SPEF at both corners,
-lifts the scan enable's case analysis for electrical repair, repairs setup and hold with a
-hold margin of 10 ps, and puts two buffers ahead of each reset synchronizer's first flop, whose
-hold only the shift mode times. Only new and resized cells move in legalisation. The wiring
-of every net whose pins, cells or places changed is taken out, and the changes are routed
-incrementally, the detailed router stopping after eight iterations.
+``flow/route_spef.tcl`` extracts the routed database's parasitics in a session of its own,
+because extraction drops the router's patches from the database it runs on (an ECO trial
+that extracted in its own session left the detailed router at 796,753 markers halfway
+through its first pass). ``flow/eco.tcl`` then reads the routed database and that SPEF at
+both corners and repairs slew and capacitance with a margin of 10%, setup with a margin of
+10 ps and hold with a margin of 10 ps. Only new and resized cells move in legalisation. The
+wiring of every net whose pins, cells or places changed is taken out, and the changes are
+routed incrementally. The final stage fills the ECO's database.
 
 Routing and fill
 ================

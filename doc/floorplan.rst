@@ -13,37 +13,52 @@ the run that produced it.
 Outline
 =======
 
-The core area is the synthesized area of the standard cells and macros divided by the
-starting utilization of 53%. Its width is the square root of 1.5 times that area, rounded to
-whole sites of 0.054 um, and its height is the area divided by the width, rounded to whole
-rows of 0.27 um. The outline follows the synthesized area until RTL freeze, after which it is
-held.
+The outline is the die, so the die is the rectangle of 3:2. The core area is the synthesized
+area of the standard cells and macros divided by the starting utilization of 53%, and the
+die adds a margin of m = 5.4 um on every side. The die height h therefore solves
 
-The die adds a margin of 5.4 um on every side. The margin holds the supply ring (1.08 um from
-the core, two rings of 1.6 um with 0.54 um between them, 4.82 um in all) and leaves the ports
-on the die edge clear of it.
+    (1.5 h - 2m) (h - 2m) = (cell area + macro area) / 0.53
+
+The core height is h - 2m rounded to whole rows of 0.27 um, and the core width is
+1.5 (core height + 2m) - 2m rounded to whole sites of 0.054 um. The die is then 3:2 within
+a site, and the utilization over the core stays at 53.0%.
+
+The margin holds the supply ring (1.08 um from the core, two rings of 1.6 um with 0.54 um
+between them, 4.82 um in all) and leaves the ports on the die edge clear of it.
 
 =============================== ================ =====================================
 Quantity                        Value            Source
 =============================== ================ =====================================
 Standard cell area              7,236.8 um2      frozen RTL, floorplan stage
 Macro area                      6,601.1 um2      9 x 16.72 x 42.0 + 8.36 x 33.6 (LEF)
-Core                            197.910 x 132.030 um
-Die                             208.710 x 142.830 um
-Starting utilization            53.0%            cells and macros over the core
+Die height h (solved)           140.94 um
+Core                            200.610 x 130.140 um (3,715 sites, 482 rows)
+Die                             211.410 x 140.940 um, 1.5000:1, 29,796.1 um2
+Starting utilization            53.00%           cells and macros over the core
 =============================== ================ =====================================
 
-These are the frozen RTL's figures (runs/rtl-freeze.rst); from RTL freeze on, the die area
-is held by a goal in the sign-off configuration.
+These are the frozen RTL's figures from the floorplan stage of the closure run
+(runs/rtl-freeze.rst). The die area is held by a goal of at most 29,810.1 um2 in the sign-off
+configuration. Before the closure run the core, not the die, was sized at 3:2
+(197.910 x 132.030 um), which gave a die of 208.710 x 142.830 um at 1.461:1.
 
 Store arrangement
 =================
 
-Three store macros stacked without a gap are 126 um tall. The store uses three-high columns
-when the core is at least 130 um tall, which leaves a few rows above the columns, and
-otherwise columns of at most two macros. The choice is made from the measured core height at
-every floorplan run, so you can expect the arrangement to change if the synthesized area
-moves the core across 130 um.
+Stacked store macros stand 0.096 um apart. Each macro's M4 obstruction covers the whole
+macro, and its lowest M4 shape (a VSS stripe) lies on its bottom edge, its highest 0.048 um
+under its top edge, with the ``rd_out[0]`` pin 0.048 um above the bottom edge. M4 asks for
+0.072 um between wide metal and any other shape, and the obstruction counts as wide metal,
+so the gap must be 0.072 um less the nearest shape's distance from the edge (0 um), rounded
+up to the 0.048 um placement grid in y. With the macros abutted, the ``rd_out[0]`` pins of
+the six upper macros stood 0.048 um from the obstruction below and gave six routing markers
+in the second back-end pass. The floorplan stage reads these values from the macro and
+technology LEFs.
+
+Three stacked macros with two gaps are 126.192 um tall. The store uses three-high columns
+when the core is at least that tall, and otherwise columns of at most two macros. The choice
+is made from the measured core height at every floorplan run. With the frozen RTL the core is
+130.14 um tall, so the columns are three high.
 
 Three-high columns are bit slices. Column s holds slice s of banks 0, 1 and 2 (bank 0 at the
 bottom), so one channel holds the slice's write-data register and its read mux for all three
@@ -61,18 +76,23 @@ The columns are placed from the east edge of the core, flush with the south edge
 =================== ======== ============ ============ =================================
 Column              Slice    Orientation  x (um)       Pins face
 =================== ======== ============ ============ =================================
-east                2        R0           186.192      shared channel, 16.5 um
-middle              1        MY           152.928      shared channel, 16.5 um
-west                0        R0           136.080      the logic, 27.9 um to the buffer
+east                2        R0           189.216      shared channel, 16.5 um
+middle              1        MY           155.952      shared channel, 16.5 um
+west                0        R0           139.104      the logic, 32.7 um to the buffer
 =================== ======== ============ ============ =================================
 
-The macro rows lie at y = 5.424, 47.424 and 89.424 um (frozen RTL). Positions are rounded to
-0.432 um in x and 0.048 um in y, so the pins stay on the M4 and M5 tracks.
+The macro rows lie at y = 5.424, 47.520 and 89.616 um (frozen RTL, closure run). Positions
+are rounded to 0.432 um in x and 0.048 um in y, so the pins stay on the M4 and M5 tracks.
 
-The report buffer stands in R0, flush with the north edge of the core and centred under the
-``mac_rx_*`` pins, with its pins facing west toward the unpacker and the extractor. When the
-store columns reach within a channel of the north edge, the buffer is kept at least one
-channel west of the store. With the frozen RTL it lies at x = 99.792 um, y = 103.824 um.
+The report buffer stands in R0, flush with the north edge of the core near the middle of the
+die, with its pins facing west toward the unpacker and the extractor, and the ``mac_rx_*``
+pins are centred over it. When the store columns reach within a channel of the north edge,
+the buffer is kept at least one channel west of the store. The buffer (8.36 um) is narrower
+than the pitch of one supply's straps, so it is moved west until a VDD and a VSS strap both
+cross it: the two straps with their widths span 7.0 um, and the buffer is placed with half of
+the remaining 1.36 um on each side before rounding to the grid. Centred at x = 101.520 um, it
+had no VDD strap over it and the power grid stage failed its connectivity check. With the
+frozen RTL it lies at x = 98.064 um, y = 101.904 um (closure run).
 
 Channels, halos and rows
 ========================
@@ -120,7 +140,7 @@ Item                        Value           Reason
 M9 strap width              1.6 um          wide enough that the strap adds little drop
 M9 pitch (VDD to VDD)       10.8 um         see below
 VDD to VSS offset           5.4 um          half the pitch, so the nets alternate evenly
-First VDD strap             2.7 um          from the core's west edge
+First VDD strap             2.7 um          centre, from the die's west edge
 Via cut pitch               0.114 um        keeps the stacked V6 and V8 cuts far enough apart
 Stack width                 two cut columns keeps the signal tracks under each strap open
 Ring                        M8 and M9,      1.08 um from the core, 0.54 um apart
@@ -155,6 +175,14 @@ crossing). Because the rails of one net lie 0.54 um apart, they formed a wall un
 strap, and the detailed router stopped converging (see the runs record of the first back-end
 pass). Each stack is now held to two cut columns, about 0.16 um wide, which a query of the
 power grid database confirms on every layer from V2 to V7. The supplies stay connected.
+
+The macros' stacks from their M4 stripes to the M9 straps are held to the same two cut
+columns and cut pitch. Without that limit their M6-M7 and M7-M8 via arrays left M7 pads
+0.83 um wide, over the deck's M7 maximum width of 0.64 um (85 M7.W.2 markers in the first
+whole sign-off run). The power grid stage counts every supply shape and via pad on M7 whose
+width across the layer's vertical direction is over 0.64 um, and fails on any. With the
+limit on both connections it counts 0; with neither limit it counts 15,932 and the stage
+fails (closure run's floorplan).
 
 Runs
 ====

@@ -23,10 +23,46 @@ proc read_stage {odb} {
     read_libraries SS
     set_dont_use $::dont_use
     read_constraints
+    set_supply_rc
+}
+
+# Slow and fast corners, the macros' one view in both
+proc read_corners {} {
+    define_corners slow fast
+    source $::platform/liberty_suppressions.tcl
+    foreach {corner lib_corner} {slow SS fast FF} {
+        foreach lib [concat [cell_libs $lib_corner $::place_vts] $::macro_libs] {
+            read_liberty -corner $corner $lib
+        }
+    }
+    set_dont_use $::dont_use
+}
+
+proc read_stage_corners {odb tree_built} {
+    read_db $odb
+    read_corners
+    set ::clock_tree_built $tree_built
+    read_constraints
+    set_supply_rc
+}
+
+proc set_supply_rc {} {
     source $::platform/setRC.tcl
     # Supply layers carry no resistance in the platform
     set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1e-10
     set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1e-10
+}
+
+proc report_corners {} {
+    foreach corner {slow fast} {
+        set scene [sta::find_scene $corner]
+        set values {}
+        foreach side {max min} {
+            lappend values [sta::time_sta_ui [sta::worst_slack_scene $scene $side]]
+            lappend values [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene $side]]
+        }
+        puts [format "%s corner: setup WNS %.1f ps TNS %.1f ps, hold WNS %.1f ps TNS %.1f ps" $corner {*}$values]
+    }
 }
 
 # Read the SDC and refuse a name that matches nothing
@@ -113,4 +149,33 @@ proc check_supplies {} {
 proc write_stage {name} {
     write_db $::build/$name.odb
     puts "wrote $::build/$name.odb"
+}
+
+# Supply shapes and via pads on a layer wider than a limit across its direction, in um
+proc wide_supply_shapes {layer limit} {
+    set block [ord::get_db_block]
+    set limit_dbu [expr {round($limit * [$block getDbUnitsPerMicron])}]
+    set count 0
+    foreach name {VDD VSS} {
+        foreach swire [[$block findNet $name] getSWires] {
+            foreach box [$swire getWires] {
+                set shapes [list $box]
+                if {[$box isVia]} {
+                    set via [$box getBlockVia]
+                    set shapes [expr {$via eq "NULL" ? [[$box getTechVia] getBoxes] : [$via getBoxes]}]
+                }
+                foreach shape $shapes {
+                    if {[$shape getTechLayer] eq "NULL" || [[$shape getTechLayer] getName] ne $layer} {
+                        continue
+                    }
+                    # Width runs across the layer's routing direction
+                    set width [expr {[[$shape getTechLayer] getDirection] eq "VERTICAL" ? [$shape getDX] : [$shape getDY]}]
+                    if {$width > $limit_dbu} {
+                        incr count
+                    }
+                }
+            }
+        }
+    }
+    return $count
 }

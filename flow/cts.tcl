@@ -4,36 +4,13 @@ source flow/common.tcl
 set stage_dir [expr {[info exists ::env(STAGE_DIR)] ? $::env(STAGE_DIR) : $build}]
 set repair [expr {[info exists ::env(CTS_REPAIR)] ? $::env(CTS_REPAIR) : 1}]
 set hold_margin 10
+set setup_margin 10
+set slew_margin 10
 
-# Slow and fast corners, the macros' one view in both
-read_db $stage_dir/scan.odb
-define_corners slow fast
-source $platform/liberty_suppressions.tcl
-foreach {corner lib_corner} {slow SS fast FF} {
-    foreach lib [concat [cell_libs $lib_corner $place_vts] $macro_libs] {
-        read_liberty -corner $corner $lib
-    }
-}
-set_dont_use $dont_use
-read_constraints
-source $platform/setRC.tcl
-set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1e-10
-set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1e-10
+read_stage_corners $stage_dir/scan.odb 0
 set_wire_rc -clock -layer M5
 set block [ord::get_db_block]
 set db [ord::get_db]
-
-proc report_corners {} {
-    foreach corner {slow fast} {
-        set scene [sta::find_scene $corner]
-        set values {}
-        foreach side {max min} {
-            lappend values [sta::time_sta_ui [sta::worst_slack_scene $scene $side]]
-            lappend values [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene $side]]
-        }
-        puts [format "%s corner: setup WNS %.1f ps TNS %.1f ps, hold WNS %.1f ps TNS %.1f ps" $corner {*}$values]
-    }
-}
 
 proc is_buffer {inst} {
     return [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]
@@ -220,8 +197,8 @@ report_corners
 
 # Electrical, setup and hold repair at both corners
 if {$repair} {
-    repair_design
-    repair_timing -setup -setup_margin 0 -repair_tns 100
+    repair_design -slew_margin $slew_margin -cap_margin $slew_margin
+    repair_timing -setup -setup_margin $setup_margin -repair_tns 100
     repair_timing -hold -hold_margin $hold_margin
     detailed_placement
     global_connect

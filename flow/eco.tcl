@@ -1,33 +1,18 @@
-# ECO on the routed database: electrical, hold and setup repair against the extracted
-# parasitics at both corners, then incremental global and detailed routing of what changed.
-#
-# Not yet a stage of the flow: run flow/route_spef.tcl and then this script by hand, each with
-# openroad -no_init -no_splash -exit; the final stage reads the routed database. Its first
-# trial extracted the parasitics in this session; extraction dropped the router's patches, and
-# the detailed route then stood at 796,753 markers halfway through its first pass. The
-# parasitics now come from flow/route_spef.tcl; the second trial routed back to the store's
-# six markers and mended every hold miss, but not the scan enable slews
-# (runs/signoff-first-run.rst).
+# ECO on the routed database
+
+# Electrical, setup and hold repair against the extracted parasitics at both corners, then
+# incremental global and detailed routing of what changed. The parasitics come from
+# flow/route_spef.tcl, run in a session of its own: extraction drops the router's patches from
+# the database it runs on, and a trial that extracted here stood at 796,753 markers halfway
+# through its first detailed-route pass.
 
 source flow/common.tcl
 set stage_dir [expr {[info exists ::env(STAGE_DIR)] ? $::env(STAGE_DIR) : $build}]
 set hold_margin 10
-set route_threads 8
+set setup_margin 10
+set slew_margin 10
 
-read_db $stage_dir/route.odb
-define_corners slow fast
-source $platform/liberty_suppressions.tcl
-foreach {corner lib_corner} {slow SS fast FF} {
-    foreach lib [concat [cell_libs $lib_corner $place_vts] $macro_libs] {
-        read_liberty -corner $corner $lib
-    }
-}
-set_dont_use $dont_use
-set ::clock_tree_built 1
-read_constraints
-source $platform/setRC.tcl
-set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1e-10
-set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1e-10
+read_stage_corners $stage_dir/route.odb 1
 set_routing_layers -signal $min_layer-$max_layer -clock M4-$max_layer
 set block [ord::get_db_block]
 
@@ -43,15 +28,7 @@ foreach corner {slow fast} {
 
 proc report_state {label} {
     puts "eco: $label"
-    foreach corner {slow fast} {
-        set scene [sta::find_scene $corner]
-        set values {}
-        foreach side {max min} {
-            lappend values [sta::time_sta_ui [sta::worst_slack_scene $scene $side]]
-            lappend values [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene $side]]
-        }
-        puts [format "%s corner: setup WNS %.1f ps TNS %.1f ps, hold WNS %.1f ps TNS %.1f ps" $corner {*}$values]
-    }
+    report_corners
     report_check_types -max_slew -max_capacitance -max_fanout -violators
 }
 report_state "before repair"
@@ -82,39 +59,11 @@ foreach inst [$block getInsts] {
 }
 
 global_route -start_incremental
-# The scan enable is held by case analysis in the functional constraints, and a constant net
-# gets no electrical repair; its tree drove some SE pins at 330 ps against the 320 ps limit.
-unset_case_analysis [get_ports {scan_en test_mode}]
-repair_design
-set_case_analysis 0 [get_ports {scan_en test_mode}]
-repair_timing -setup -setup_margin 0
+repair_design -slew_margin $slew_margin -cap_margin $slew_margin
+repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
+report_state "after repair"
 
-# The shift mode times the reset pins as tester inputs with a minimum delay of 0, while the
-# functional constraints, the only ones that the repair reads, give them no hold relation.
-# The first whole sign-off run found them 6.8 ps short at FF, so two buffers go ahead of each
-# synchronizer's first flop (about 20 ps at FF; the functional bound on the path is 941 ps).
-set hold_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
-foreach sync {u_core_reset u_reg_reset} {
-    set iterm [$block findITerm ${sync}.meta_reg/D]
-    if {$iterm eq "NULL"} {
-        stop "no ${sync}.meta_reg/D"
-    }
-    set location [[$iterm getInst] getLocation]
-    set net [$iterm getNet]
-    foreach stage {0 1} {
-        set buffer [odb::dbInst_create $block $hold_master ${sync}_shift_hold_$stage]
-        $buffer setLocation {*}$location
-        $buffer setPlacementStatus PLACED
-        set next [odb::dbNet_create $block ${sync}_shift_hold_net_$stage]
-        [$buffer findITerm A] connect $net
-        [$buffer findITerm Y] connect $next
-        set net $next
-    }
-    $iterm disconnect
-    $iterm connect $net
-    puts "eco: two hold buffers ahead of ${sync}.meta_reg/D"
-}
 foreach inst $fixed {
     if {[$inst getPlacementStatus] eq "PLACED"} {
         $inst setPlacementStatus LOCKED
@@ -141,10 +90,9 @@ foreach net [$block getNets] {
 puts "eco: wiring of $rerouted changed nets taken out"
 global_route -end_incremental
 
-# Route what changed; the store's six pin markers (see the runs record) are no router's to
-# mend, so the router stops after a few iterations
+# Route what changed
 set_thread_count $route_threads
-detailed_route -output_drc $stage_dir/eco_drc.rpt -droute_end_iter 8 -verbose 1
+detailed_route -output_drc $stage_dir/eco_drc.rpt -droute_end_iter $route_iterations -verbose 1
 set markers 0
 if {[file exists $stage_dir/eco_drc.rpt]} {
     set drc [open $stage_dir/eco_drc.rpt]

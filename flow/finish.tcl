@@ -2,7 +2,7 @@
 
 source flow/common.tcl
 set stage_dir [expr {[info exists ::env(STAGE_DIR)] ? $::env(STAGE_DIR) : $build}]
-read_db $stage_dir/route.odb
+read_db $stage_dir/eco.odb
 set block [ord::get_db_block]
 
 # Fill every row after routing. Decap cells carry M1 that can clash with the wires, so
@@ -41,13 +41,7 @@ write_verilog -remove_cells [concat $fillers TAPCELL_ASAP7_75t_L] $stage_dir/fin
 puts "wrote $stage_dir/final.odb, final.def and final.v"
 
 # Timing on the extracted layout at both corners
-define_corners slow fast
-source $platform/liberty_suppressions.tcl
-foreach {corner lib_corner} {slow SS fast FF} {
-    foreach lib [concat [cell_libs $lib_corner $place_vts] $macro_libs] {
-        read_liberty -corner $corner $lib
-    }
-}
+read_corners
 set ::clock_tree_built 1
 read_constraints
 define_process_corner -ext_model_index 0 X
@@ -58,15 +52,7 @@ foreach corner {slow fast} {
 }
 set report $stage_dir/final_report.txt
 utl::teeFileBegin $report
-foreach corner {slow fast} {
-    set scene [sta::find_scene $corner]
-    set values {}
-    foreach side {max min} {
-        lappend values [sta::time_sta_ui [sta::worst_slack_scene $scene $side]]
-        lappend values [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene $side]]
-    }
-    puts [format "%s corner: setup WNS %.1f ps TNS %.1f ps, hold WNS %.1f ps TNS %.1f ps" $corner {*}$values]
-}
+report_corners
 report_design_area
 report_checks -path_delay max -group_path_count 5 -endpoint_path_count 1 -fields {fanout cap slew} -digits 1
 report_checks -path_delay min -group_path_count 5 -endpoint_path_count 1 -scenes fast -digits 1

@@ -27,11 +27,20 @@ add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M9} -cut_pitch $strap_cut_pitch -max_columns 2
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $strap_cut_pitch
 
-# Macro stripes on M4 stack up to the M9 straps over them
+# Macro stripes on M4 stack up to the M9 straps over them, held to the same two cut columns
+# and cut pitch as the rails' stacks. Without the limit the stacks took eight columns, whose
+# M7 landing pads (0.83 um) broke the deck's M7 maximum width of 0.64 um.
 define_pdn_grid -name macros -voltage_domains CORE -macro -cells $macros \
     -halo [list $halo $halo $halo $halo]
-add_pdn_connect -grid macros -layers {M4 M9} -cut_pitch $strap_cut_pitch
+add_pdn_connect -grid macros -layers {M4 M9} -cut_pitch $strap_cut_pitch -max_columns 2
 
 pdngen
 check_supplies
+
+# Refuse supply shapes on M7 wider than the deck allows
+set wide [wide_supply_shapes M7 $max_width_m7]
+puts "pdn: $wide supply shapes on M7 wider than $max_width_m7 um"
+if {$wide} {
+    stop "$wide supply shapes on M7 are wider than $max_width_m7 um"
+}
 write_stage pdn

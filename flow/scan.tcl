@@ -2,7 +2,8 @@
 
 source flow/common.tcl
 set stage_dir [expr {[info exists ::env(STAGE_DIR)] ? $::env(STAGE_DIR) : $build}]
-read_stage $stage_dir/place.odb
+set input [expr {[info exists ::env(SCAN_INPUT)] ? $::env(SCAN_INPUT) : "$stage_dir/place.odb"}]
+read_stage $input
 set block [ord::get_db_block]
 set db [ord::get_db]
 set port_buffer [$db findMaster BUFx2_ASAP7_75t_L]
@@ -222,23 +223,35 @@ dict for {index order} $orders {
 close $record
 global_connect
 
-# Check every scan flop is stitched and enabled
-set stitched 0
-dict for {inst clock} $domain {
-    if {[[$inst findITerm SI] getNet] eq "NULL" || [[$inst findITerm SE] getNet] ne [$block findNet scan_en]} {
-        stop "[$inst getName] is not stitched"
+# The net that a port reaches through its port buffer and any repair buffers
+proc buffered_from {net} {
+    set block [ord::get_db_block]
+    while {[llength [$net getBTerms]] == 0} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+            return ""
+        }
+        set net [[$driver findITerm A] getNet]
     }
-    incr stitched
+    return [[lindex [$net getBTerms] 0] getName]
 }
-puts "scan: $stitched flops on [dict size $orders] chains"
 
-# A buffer at the scan enable and test mode ports, which the placement's port buffering
-# leaves out because case analysis holds them
+# A buffer at the scan enable and test mode ports, unless the placement's port buffering
+# gave them one
 foreach name {scan_en test_mode} {
     set port [$block findBTerm $name]
     set port_net [$port getNet]
+    set loads [$port_net getITerms]
+    if {[llength $loads] == 1 && [string match BUF* [[[lindex $loads 0] getInst] getMaster] getName]]} {
+        continue
+    }
     set buffered [odb::dbNet_create $block ${name}_buffered]
-    foreach iterm [$port_net getITerms] {
+    foreach iterm $loads {
         $iterm disconnect
         $iterm connect $buffered
     }
@@ -248,15 +261,23 @@ foreach name {scan_en test_mode} {
     puts "scan: $name buffered at its port"
 }
 
-# Buffer the enable tree and the new chain wires. The enable is held by case analysis
-# in the functional constraints, and a constant net gets no repair, so free it here.
+# Check every scan flop is stitched and enabled
+set stitched 0
+dict for {inst clock} $domain {
+    if {[[$inst findITerm SI] getNet] eq "NULL" || [buffered_from [[$inst findITerm SE] getNet]] ne "scan_en"} {
+        stop "[$inst getName] is not stitched"
+    }
+    incr stitched
+}
+puts "scan: $stitched flops on [dict size $orders] chains"
+
+# Buffer the enable tree and the new chain wires
 estimate_parasitics -placement
-unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design
-set_case_analysis 0 [get_ports {scan_en test_mode}]
 detailed_placement
 check_placement -verbose
 global_connect
+check_supplies
 check_constraints
 estimate_parasitics -placement
 report_worst_slack -max -digits 1

@@ -55,6 +55,11 @@ set row_min 14.0
 set tap_cell TAPCELL_ASAP7_75t_L
 set tap_distance 25
 
+# Detailed routing on its own fixed thread count, so that its result repeats. The second
+# pass reached its last markers in the 7th iteration and then ran to the 64th unchanged.
+set route_threads 8
+set route_iterations 16
+
 # Signal and supply layers
 set min_layer M2
 set max_layer M7
@@ -66,3 +71,5 @@ set strap_pitch 10.8
 set strap_cut_pitch 0.114
 set ring_spacing 0.54
 set ring_offset 1.08
+# Widest M7 shape that the rule deck allows (M7.W.2)
+set max_width_m7 0.64

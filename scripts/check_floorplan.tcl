@@ -66,6 +66,22 @@ foreach inst $macros {
     }
 }
 
+# Stacked macros: apart by the floorplan's gap at least
+set gap_dbu [expr {round([dict get $settings stack_gap] * $dbu)}]
+foreach inst $macros {
+    set box [$inst getBBox]
+    foreach other $macros {
+        set obox [$other getBBox]
+        if {$other eq $inst || [$box xMin] >= [$obox xMax] || [$obox xMin] >= [$box xMax] || [$obox yMin] < [$box yMax]} {
+            continue
+        }
+        if {[$obox yMin] - [$box yMax] < $gap_dbu} {
+            fail [format "%s stands %.3f um above %s, less than the %.3f um gap" [$other getName] \
+                [um [expr {[$obox yMin] - [$box yMax]}]] [$inst getName] [dict get $settings stack_gap]]
+        }
+    }
+}
+
 # Orientation and channel: pins on the west edge in R0 and on the east edge in MY
 set channel_min [expr {round(15.0 * $dbu)}]
 foreach inst $macros {
@@ -120,10 +136,17 @@ foreach row [$block getRows] {
     }
 }
 
-# Ports on their edges
+# Outline
 set die [$block getDieArea]
 set die_width [um [$die dx]]
 set die_height [um [$die dy]]
+set aspect [dict get $settings aspect]
+puts [format "  die %.3f x %.3f um, %.4f:1, %.1f um2" $die_width $die_height [expr {$die_width / $die_height}] [expr {$die_width * $die_height}]]
+if {abs($die_width / $aspect - $die_height) > 0.27} {
+    fail [format "die %.3f x %.3f um is not %.2f:1 within a row" $die_width $die_height $aspect]
+}
+
+# Ports on their edge and span
 proc port_place {bterm} {
     foreach pin [$bterm getBPins] {
         foreach box [$pin getBoxes] {

@@ -1,0 +1,13 @@
+# Flow constraints
+
+# Functional mode with the test pins free. Held at 0 by case analysis, the scan enable and
+# test mode are constants, so the repair stages would give the enable tree no slew repair
+# and the shift paths no hold repair. Sign-off still times each mode with its own case analysis.
+source constraints/func.sdc
+unset_case_analysis [get_ports {scan_en test_mode}]
+
+# Reset pins as the tester drives them in shift mode, so that hold repair sees the short wire
+# into each synchronizer's first flop
+unset_path_exceptions -hold -from [get_ports {rst_core_n rst_reg_n}]
+set_input_delay {*}$core_clock -min 0 [get_ports rst_core_n]
+set_input_delay {*}$reg_clock -min 0 [get_ports rst_reg_n]
