@@ -6,6 +6,12 @@
 source constraints/func.sdc
 unset_case_analysis [get_ports {scan_en test_mode}]
 
+# Both modes that the sign-off times hold scan_en and test_mode constant by case analysis
+# (0 in the functional mode, 1 in shift), so neither mode has a setup path from them. Left
+# free here only for repair, their paths to every scan enable and through the reset muxes
+# would otherwise be repaired as 941 ps paths that exist in no mode.
+set_false_path -setup -from [get_ports {scan_en test_mode}]
+
 # Reset pins as the tester drives them in shift mode, so that hold repair sees the short wire
 # into each synchronizer's first flop
 unset_path_exceptions -hold -from [get_ports {rst_core_n rst_reg_n}]

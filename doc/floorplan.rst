@@ -199,11 +199,13 @@ logic). Its figures hold until the flow is run again on the complete RTL.
 Checks
 ======
 
-``make floorplan-check`` runs the check on the placed database and the floorplan record. It
-fails unless all of these hold:
+``make floorplan-check`` runs the check on the scan-stitched global placement (the database
+that CI builds) and the floorplan record. It fails unless all of these hold:
 
 * The starting utilization is 53% within one point.
-* Every macro is fixed, inside the core, on the manufacturing grid and apart from the others.
+* The die is 3:2 within a row (0.27 um of height).
+* Every macro is fixed, inside the core, on the manufacturing grid and apart from the others,
+  and stacked macros stand at least the floorplan's gap (0.096 um) apart.
 * Each macro stands in R0 or MY, the report buffer in R0, and 15 um in front of its pin edge
   is free of other macros and inside the core.
 * No cell lies within a macro's halo, and no row is shorter than 14 um.
@@ -214,3 +216,8 @@ fails unless all of these hold:
 On the scan-stitched database it also traces the eight chains from ``scan_in`` to
 ``scan_out``: seven on ``clk_core`` and one on ``clk_reg``, each on one clock, every scan flop
 on a chain, and none ending on a synchronizer's first stage.
+
+The outline and gap checks were seen to fail on a copy of the closure run's stitched
+database with the middle macro of the west column moved down onto the one below and the die
+made 2 um narrower: ``FAIL ... stands 0.000 um above ..., less than the 0.096 um gap``,
+``FAIL die 209.410 x 140.940 um is not 1.50:1 within a row``, ``check_floorplan: FAIL (2)``.

@@ -247,7 +247,7 @@ foreach name {scan_en test_mode} {
     set port [$block findBTerm $name]
     set port_net [$port getNet]
     set loads [$port_net getITerms]
-    if {[llength $loads] == 1 && [string match BUF* [[[lindex $loads 0] getInst] getMaster] getName]]} {
+    if {[llength $loads] == 1 && [string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
         continue
     }
     set buffered [odb::dbNet_create $block ${name}_buffered]
