@@ -37,11 +37,13 @@ check: model-test cases-check bench ci-scan early-check floorplan-check
 # Whole sign-off from a clean checkout: the project's own post-layout scripts, the hand-off
 # views, then the sign-off command's whole run
 signoff: gds
-	CORNER=SS openroad -no_init -no_splash -exit scripts/clock_tree_report.tcl
-	CORNER=FF openroad -no_init -no_splash -exit scripts/clock_tree_report.tcl
+	PLACE_ODB=$(FLOW_DIR)/final.odb openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
+	SDC_FILE=constraints/func.sdc CORNER=SS openroad -no_init -no_splash -exit scripts/clock_tree_report.tcl
+	SDC_FILE=constraints/func.sdc CORNER=FF openroad -no_init -no_splash -exit scripts/clock_tree_report.tcl
 	openroad -no_init -no_splash -exit scripts/slvt_share.tcl
 	scripts/scan_shift_sim.sh
 	scripts/xcheck.sh
+	openroad -no_init -no_splash -exit scripts/risk_paths.tcl 2>&1 | tee $(FLOW_DIR)/risk_paths.txt; exit $${PIPESTATUS[0]}
 	$(MAKE) views
 	$(SIGNOFF) run $(CONFIG) -j 8
 

@@ -1,76 +1,266 @@
-=================================
-Dalhousie-BFM Integration Notes
-=================================
+===============================
+Dalhousie-BFM Integration Guide
+===============================
 
-Dalhousie-BFM is delivered as one hard macro, placed three times in the SoC, once per radio.
-This note gives what you need to place, connect, time and power each copy. The ports and the
-protocols are defined in the Interface specification, and the function in the
-Specification.
+Dalhousie-BFM is delivered as one hard macro, ``bfm``, which you place three times in the SoC,
+once per radio. The three copies share one set of views. The core runs on ``clk_core`` at
+941 ps and the register port on ``clk_reg`` at 4.0 ns, and the block takes its supply from
+vertical M9 straps. The ports and protocols are defined in the Interface specification and the
+function in the Specification.
+
+Figures written as ``[figure: what, from which report]`` are placeholders for results of the
+closure run that did not exist when this guide was written. Figures from earlier runs are
+quoted with the run that made them.
 
 Hand-off views
 ==============
 
-======================= ======================================== ===========================
-View                    Built by                                 Notes
-======================= ======================================== ===========================
-GDS                     ``make gds``                             cells kept as instances,
-                                                                 SRAM macros as abstracts
-LEF                     ``make views`` (``bfm.lef``)             abstract, 208.71 x 142.83
-                                                                 um, occupied layers bloated
-Liberty                 ``make views`` (``bfm_SS.lib``,          one view per corner,
-                        ``bfm_FF.lib``)                          each written in its own
-                                                                 session, from the flow's
-                                                                 extraction; ports with a
-                                                                 sharp edge (no driver)
-Netlist                 ``make gds`` (final database)            scan chains stitched
-SPEF                    the sign-off run's extraction            slow and fast corners
-SDC                     ``constraints/func.sdc``,                one file per mode
-                        ``constraints/shift.sdc``
-======================= ======================================== ===========================
+You build the views with ``make views`` once the flow has written its final database. The
+command writes every view to ``build/views`` from that database and reads each one back in a
+fresh OpenROAD session. Nothing in ``build/views`` is committed, so you take the views from a
+build of a known commit, which ``MANIFEST.txt`` names.
 
-Every figure that rests on the SRAM views is an estimate, because the kit's
-``fakeram_256x64`` and ``fakeregfile_128x64`` are abstracts with one timing view (218 ps
-read, 50 ps setup and hold at every corner) and no layout.
+==================== ===========================================================================
+File                 Contents
+==================== ===========================================================================
+``bfm.gds``          the filled, routed layout, a copy of the flow's final GDS
+``bfm.lef``          abstract: outline, signal pins, M9 supply pins and obstructions
+``bfm_SS.lib``       timing model of the functional mode at SS (0.63 V, 100 C)
+``bfm_FF.lib``       timing model of the functional mode at FF (0.77 V, 0 C)
+``bfm.v``            routed netlist without supply pins, fill or tap cells
+``bfm_pg.v``         the same netlist with supply pins
+``bfm.spef``         parasitics of the routed layout, for every corner
+``bfm_func.sdc``     constraints of the functional mode at the block's boundary
+``bfm_shift.sdc``    constraints of the scan shift mode at the block's boundary
+``MANIFEST.txt``     each file, the stage and commit that wrote it, and the figures that are estimates
+``readback_*.txt``   the read-back of the netlists, the constraints, the abstract and each model
+==================== ===========================================================================
 
-Placement and pins
-==================
+Each timing model is written in an OpenROAD session that holds only its own corner's
+libraries. With both corners loaded, the fast model would take the slow corner's
+clock-to-output and hide hold misses at the top. The models are written from the boundary
+constraints, which set no driving cell, so every arc starts at the port with a sharp edge and
+your own driver and wire are timed at the top. The models leave out the on-chip derates and
+give the late clock-to-output only. Check hold at the block's outputs in a flat run with
+``bfm.v`` and ``bfm.spef``. No typical-corner model is written.
 
-The MAC interfaces are on the north edge, the precoder port on the east edge and the register
-port on the south edge. ``clk_core`` enters at the southwest corner, where the SoC's clock
-spine ends, and ``clk_reg`` and ``rst_reg_n`` on the south edge. Scan and test pins are on
-the west edge. Signals use M1 to M7 only, so you can route over the block on M8 and above
-where the block's M9 straps leave room.
+The kit's extraction rules hold one model, so ``bfm.spef`` serves the SS, TT and FF corners
+alike. There is no separate maximum or minimum RC.
 
-Compared with the first plan of the ports, the block has two more ports on the MAC side:
-``mac_rx_tuser`` (input, high on each report's receive header beat) and ``mac_desc_first``
-(output, high on each descriptor header word). The MAC must drive ``mac_rx_tuser`` and may
-use ``mac_desc_first`` to drop a descriptor cut short by a core reset.
+The boundary constraints are the block's constraints in each mode without the port drivers
+and loads of its test environment, which stay in the files as comments. They keep the clocks,
+the port budgets, the case analysis of the mode and the exceptions for the resets and the
+register crossing. Those exceptions name pins inside the block, so in a flat run you give them
+the path of each copy. The files source the sign-off tool's SDC helper, which places each
+port budget at the mean clock arrival of the block's registers.
 
-Clocks and resets
-=================
+The read-back reports list, for each port group, the worst setup, hold and clock-to-output
+arc of each model against the budgets below, and compare the models' clock tree arcs with
+the arrivals measured on the database. A view that cannot be read back, or a model that leaves
+a port group short of its budget, stops ``make views``.
 
-``clk_core`` runs at 941 ps and ``clk_reg`` at 4.0 ns, asynchronous to each other. The port
-budgets count from the mean arrival of each clock at the block's registers: 424 ps for the
-MAC ports, 376 ps for the precoder port and 2.0 ns for the register port. Hold the block's
-clock insertion delay in your clock tree budget (at most 350 ps with skew of at most 80 ps,
-SRAM clock pins included).
+Outline and pins
+================
 
-Each reset pin must stay low for at least four cycles of its own clock with the clock
-running, and at power-up both pins must be low together for at least eight ``clk_reg``
-cycles.
+The block is a rectangle of 3:2 width to height, sized from the frozen RTL's area at 53%
+starting utilization with a 5.4 um margin around the core. The closure run's floorplan gives a
+die of 211.410 x 140.940 um (Floorplan, section Outline), and the sign-off holds the die area
+to at most 29,810.1 um2. The abstract's outline is [figure: die width and height in um, from
+the SIZE line of bfm.lef].
+
+Signal pins lie on the die edge, at least 0.096 um apart, on M5 on the north and south edges
+and on M4 on the east and west edges. ``clk_core`` enters on the south edge 0.5 to 3.0 um from
+the southwest corner, where the SoC's clock spine ends. The span of each group along its edge
+is given in the Floorplan, section Pins.
+
+=============================================== ====== =====
+Ports                                           Edge   Layer
+=============================================== ====== =====
+``mac_rx_*``, ``mac_desc_*``                    north  M5
+``pc_*``                                        east   M4
+``reg_*``, ``clk_reg``, ``rst_reg_n``           south  M5
+``clk_core``                                    south  M5
+``rst_core_n``                                  west   M4
+``scan_*``, ``test_mode``                       west   M4
+=============================================== ====== =====
+
+The block routes its signals on M1 to M7 and its supplies on M8 and M9. The abstract
+obstructs every layer from M1 to M8 over the whole outline, because the via stacks of the
+supply grid land on M8 across the block and the ring runs on M8. M9 carries only the supply
+pins and is left open in the abstract, so your grid can land on them on M9 or from the Pad
+layer above. Route nothing of your own over the block below M9.
 
 Power
 =====
 
-The block's supply pins are its vertical M9 straps, VDD and VSS. Connect every strap from
-above. The static drop limit of 3% per rail is the block's own share, taken with its pins as
-ideal sources and 4 mW for each SRAM macro. The SoC grid's drop to the straps comes on top
-and must be budgeted at the top level.
+The supply pins are the block's vertical M9 straps, VDD and VSS, each 1.6 um wide. Straps of
+one net stand 10.8 um apart, the VSS straps lie halfway between the VDD straps, and the first
+VDD strap is centred 2.7 um from the die's west edge. An M8 and M9 ring joins the straps at
+both ends (Floorplan, section Power grid). The block has [figure: number of M9 pins of VDD and
+of VSS, from the supply lines of build/views/abstract.txt]. Connect every strap.
 
-Test
-====
+The static drop limit is 3% of the supply on each rail at the typical corner (21 mV at 0.7 V).
+It is the block's own share, measured by the sign-off's ir check with each net fed at its M9
+pins as ideal sources, at the workload's power and with 4 mW for each of the ten SRAM
+macros.
 
-Eight scan chains run from ``scan_in[k]`` to ``scan_out[k]``: chains 0 to 6 on
-``clk_core`` and chain 7 on ``clk_reg``. Shift with ``scan_en`` and ``test_mode`` at 1 and
-both clocks at 10 ns or slower. In ``test_mode`` each domain's internal reset follows its
-pin directly.
+========= ==================================== =========================================
+Rail      Closure run                          First whole sign-off run
+========= ==================================== =========================================
+VDD       [figure: drop in % and mV, from the  2.03% (14.2 mV)
+          sign-off run's ir check]
+VSS       [figure: drop in % and mV, from the  1.83% (12.8 mV)
+          sign-off run's ir check]
+========= ==================================== =========================================
+
+The drop in your grid up to the straps adds to the block's own, so your grid must keep its
+drop within what your supply tolerance leaves after the block's 3%, at each of the three
+copies.
+
+Clocks
+======
+
+======== ============ ========== =========================================================
+Clock    Pin          Period     Use
+======== ============ ========== =========================================================
+clk_core ``clk_core`` 941 ps     everything except the register port front end
+clk_reg  ``clk_reg``  4.0 ns     register port handshake, asynchronous to ``clk_core``
+======== ============ ========== =========================================================
+
+The core clock period is the longest that meets 1.0625 GHz at SS (0.63 V, 100 C). ``clk_reg``
+has no phase relation to ``clk_core``, so you declare the two clocks asynchronous. No port path
+crosses between them. The register handshake crosses inside the block through two-flop
+synchronizers, and the boundary constraints bound those wires.
+
+The insertion delay is the latest rising arrival at a ``clk_core`` register or SRAM clock pin,
+and the skew is the latest less the earliest. Both are measured on the routed and extracted
+database with the constraints' 5% derate, by the project's clock tree report, against limits
+of 350 ps and 80 ps. The mean arrival is the average over the registers, from which the port
+budgets count.
+
+====== ================================ =============================== =================================
+Corner Insertion delay                  Skew                            Mean arrival
+====== ================================ =============================== =================================
+SS     [figure: insertion in ps, from   [figure: skew in ps, from the   [figure: mean arrival in ps, from
+       the clock tree report at SS]     clock tree report at SS]        readback_SS.txt]
+FF     [figure: insertion in ps, from   [figure: skew in ps, from the   [figure: mean arrival in ps, from
+       the clock tree report at FF]     clock tree report at FF]        readback_FF.txt]
+====== ================================ =============================== =================================
+
+The second pass measured 311.0 ps of insertion and 56.1 ps of skew at SS, and 218.4 ps and
+52.6 ps at FF, with the 11 SRAM clock pins among 7,167 sinks (run record Clock insertion delay
+at SS, section On the routed layout). The ``clk_reg`` arrivals are in the read-back reports.
+
+To balance a copy with the radio's other blocks, let your tree reach its ``clk_core`` pin
+earlier than your own registers by the block's mean arrival at that corner. The timing models
+carry the earliest and latest register arrival, without derates, as clock tree path arcs on
+each clock pin, which your clock tree tool can read.
+
+Port timing
+===========
+
+Each budget is the time your logic may use outside the block, counted from the mean arrival of
+the clock at the block's registers rather than from the clock pin. For an input, your logic may
+drive the pin until the budget after that mean arrival. For an output, the block leaves your
+logic the budget before the next edge at that mean arrival. The minimum budget is 0 ps on
+every port, so an input must hold until the mean arrival and an output holds until then.
+
+=============================== ========== ============ ============
+Ports                           Clock      Input budget Output budget
+=============================== ========== ============ ============
+``mac_rx_*``, ``mac_desc_*``    clk_core   424 ps       424 ps
+``pc_*``                        clk_core   376 ps       376 ps
+``reg_*``                       clk_reg    2.0 ns       2.0 ns
+``scan_*`` in functional mode   clk_core   376 ps       376 ps
+``scan_in[7]``, ``scan_out[7]`` clk_reg    2.0 ns       2.0 ns
+=============================== ========== ============ ============
+
+The block was closed with a ``BUFx2_ASAP7_75t_R`` driving every input and 4 fF on every
+output, 28 ps of setup and 10 ps of hold uncertainty, and 5% early and late derates on cells
+and nets, 10% on the SRAM macros. A stronger driver or a smaller load leaves the budgets
+intact. For a weaker driver or a larger load, time the ports again with the models. Every
+port that switches has a buffer beside its pin.
+
+The reset pins are asynchronous. Each reaches only the first flop of its synchronizer, and
+the wire to that flop is bounded to one period of its own clock (941 ps for ``rst_core_n``,
+4.0 ns for ``rst_reg_n``) with no hold relation to either clock.
+
+Resets
+======
+
+Each domain has its own active-low reset pin, ``rst_core_n`` and ``rst_reg_n``. Assertion and
+release both pass through a two-flop synchronizer in the domain, so a domain enters and leaves
+reset on its own clock edges. Hold a pin low for at least four cycles of its clock with the
+clock running. At power-up, hold both pins low together for at least eight ``clk_reg``
+cycles. After that you can reset either domain alone.
+
+Every ready, valid and acknowledge output falls at the edge where its domain's synchronized
+reset rises, one cycle before the logic behind it clears, and stays low while the reset is
+asserted. A transfer offered in the first cycle after release is accepted as usual.
+
+=============== ================================================ ================================================
+Reset           During the reset                                 Just after release
+=============== ================================================ ================================================
+``rst_core_n``  ``mac_rx_tready``, ``mac_desc_valid``,           The station table is empty and the registers
+alone           ``pc_req_ready``, ``pc_rsp_valid`` and           hold their reset values. The unpacker discards
+                ``pc_upd_valid`` are low. A report in flight is  receive beats until the next beat with
+                lost, a descriptor in flight is cut short, and   ``mac_rx_tuser`` high. The next descriptor word
+                precoder responses not yet driven are lost. The  is a header with ``mac_desc_first`` high, so the
+                register port keeps working: an access           MAC can drop the one cut short. A precoder
+                acknowledged before the reset is not repeated    request returns data 0, slot 15 and stale 1. A
+                and still returns its read data.                 held register access is performed.
+``rst_reg_n``   ``reg_ack`` is low and the handshake returns to  The register port accepts the next request. The
+alone           idle. The core may or may not perform an access  MAC and precoder ports are not affected.
+                in flight. The station table, counters and
+                stored matrices stay intact.
+=============== ================================================ ================================================
+
+Scan and test
+=============
+
+Eight scan chains run from ``scan_in[k]`` to ``scan_out[k]``: chains 0 to 6 on ``clk_core``
+and chain 7 on ``clk_reg``. No chain mixes clocks. To shift, set ``scan_en`` and ``test_mode``
+to 1 and run both clocks at 10 ns (100 MHz) or slower. In ``test_mode`` each domain's
+synchronized reset follows its pin directly, so the tester controls reset. In functional
+operation tie ``scan_en`` and ``test_mode`` to 0.
+
+The scan flops have only an inverting output, so a chain of odd length delivers the shifted
+pattern inverted at its ``scan_out`` and a chain of even length delivers it true.
+
+====== ========== ======================================= ===================
+Chain  Clock      Flops                                   Second pass
+====== ========== ======================================= ===================
+0 to 6 clk_core   [figure: flops of each chain, from      1,022 or 1,023 each
+                  build/flow/scan_chains.txt]
+7      clk_reg    [figure: flops, from                    82
+                  build/flow/scan_chains.txt]
+====== ========== ======================================= ===================
+
+The second pass stitched 7,238 scan flops (run record Second pass: routed layout and
+sign-off, section Stages).
+
+Power
+=====
+
+The block's power at TT is measured by the sign-off's power check on the final netlist with
+its parasitics, on the activity of the bench's sustained workload (four back-to-back 64-tone
+two-column reports) at the 941 ps period. It is [figure: total power in mW with its internal,
+switching and leakage parts, from the sign-off run's power check] for each copy. The first
+whole sign-off run measured 87.2 mW (run record First whole sign-off run).
+
+Estimates
+=========
+
+The SRAM macros are the kit's abstract views, ``fakeram_256x64`` for the store and
+``fakeregfile_128x64`` for the report buffer. Each has a fixed 218 ps read, 50 ps of setup and
+hold and one timing view for every corner, and none has a layout. These figures are therefore
+estimates:
+
+* the model arcs whose worst path starts or ends at an SRAM pin, listed for each corner in
+  ``MANIFEST.txt``, and their margins in the read-back reports,
+* the timing of every path into or out of the macros, which the flow closes with twice the
+  cells' derate,
+* the power, which takes 4 mW for each SRAM macro, and the static drop that follows from it.
+
+The SRAM cells in ``bfm.gds`` are empty, because the kit has no layout for them, so your DRC
+and LVS treat them as black boxes.

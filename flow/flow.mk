@@ -180,12 +180,5 @@ $(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.odb flow/stream.py
 	    --allow-empty 'fake.*' 2>&1 | tee $(FLOW_DIR)/stream.log; exit $${PIPESTATUS[0]}
 	mv $@.tmp $@
 
-# Hand-off views, one corner per session
-.PHONY: views
-views: $(FLOW_DIR)/bfm_SS.lib $(FLOW_DIR)/bfm_FF.lib
-
-$(FLOW_DIR)/bfm_SS.lib: $(FLOW_DIR)/final.odb flow/views.tcl
-	VIEW_CORNER=SS $(OPENROAD) -no_init -no_splash -exit flow/views.tcl 2>&1 | tee $(FLOW_DIR)/views_SS.log; exit $${PIPESTATUS[0]}
-
-$(FLOW_DIR)/bfm_FF.lib: $(FLOW_DIR)/final.odb flow/views.tcl
-	VIEW_CORNER=FF $(OPENROAD) -no_init -no_splash -exit flow/views.tcl 2>&1 | tee $(FLOW_DIR)/views_FF.log; exit $${PIPESTATUS[0]}
+# Hand-off views
+include flow/views.mk
