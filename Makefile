@@ -3,6 +3,7 @@
 SHELL := /bin/bash
 PYTHON ?= python3
 SIGNOFF ?= signoff
+SIGNOFF_ARGS ?=
 CONFIG := signoff/bfm.toml
 BUILD := build
 
@@ -45,7 +46,7 @@ signoff: gds
 	scripts/xcheck.sh
 	openroad -no_init -no_splash -exit scripts/risk_paths.tcl 2>&1 | tee $(FLOW_DIR)/risk_paths.txt; exit $${PIPESTATUS[0]}
 	$(MAKE) views
-	$(SIGNOFF) run $(CONFIG) -j 8
+	$(SIGNOFF) run $(CONFIG) -j 8 $(SIGNOFF_ARGS)
 
 # The routed layout picture committed under runs/ (written by flow/route_image.py)
 picture: $(FLOW_DIR)/final.gds

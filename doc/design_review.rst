@@ -2,8 +2,8 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had only the requirements and the
-plan, working concrete cases through it. Each finding below gives the failing case, its
+The plan was reviewed before design work against the requirements, by working concrete cases
+through it. Each finding below gives the failing case, its
 severity, the fix taken into the Specification and the test or run that covers it. A second
 set of cases (S1 to S4) came from a later reading of the plan and the requirements. The status
 column names the run that showed the outcome, or says that the check has not run yet.
@@ -127,7 +127,7 @@ Findings
        new report commits, and any report of that entry in flight is abandoned.
      - Bench run ``sequencer``, rewriting an entry with a matrix and with a report in flight.
 
-The reviewers also worked these cases through the plan and found no fault: 60 lane operations in 15
+These cases were also worked through the plan and showed no fault: 60 lane operations in 15
 cycles on four lanes, the evaluation and angle orders, the precoder pipeline against the store
 reservation, the change total bound (4,193,280 below 2^24 - 1), a commit during a precoder read, a
 reset of ``clk_reg``'s domain alone, the lane, sine table, accumulate loop and precoder read path

@@ -60,7 +60,11 @@ foreach inst [$block getInsts] {
 
 global_route -start_incremental
 repair_design -slew_margin $slew_margin -cap_margin $slew_margin
-repair_timing -setup -setup_margin $setup_margin
+# Setup repair only swaps cells for others of the same footprint. A gate clone that the
+# repair placed on estimated wires (clone2952, an AND5x1 in the core reset's fan-out) took
+# 142 ps once routed, and the closure run's first final extraction stood at -44.7 ps at SS.
+repair_timing -setup -setup_margin $setup_margin -skip_gate_cloning -skip_buffering -skip_pin_swap \
+    -match_cell_footprint
 repair_timing -hold -hold_margin $hold_margin
 report_state "after repair"
 

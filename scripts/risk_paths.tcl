@@ -23,33 +23,25 @@ read_sdc $sdc
 read_spef $spef
 set_propagated_clock [all_clocks]
 
-# Endpoints of each risk named in the requirements
-set groups {
-    "precoder three-bank read mux" {pc_rsp_data*_reg/D}
-    "change total accumulate loop" {commit_total*_reg/D}
-    "engine multipliers" {g_engine*.u_givens.g_lane*.u_lane.*_reg/D}
+# Paths of each risk named in the requirements: the store's three banks read through the
+# bank mux into the precoder's read register, the change total's one-cycle accumulate loop,
+# and the engines' multiply lanes
+set groups [list \
+    "precoder three-bank read mux" [list -through [get_pins -hierarchical */rd_out*]] \
+    "change total accumulate loop" [list -from [get_pins {commit_total*_reg/CLK}] -to [get_pins {commit_total*_reg/D}]] \
+    "engine multipliers" [list -to [get_pins {g_engine*.u_givens.g_lane*.u_lane.*_reg/D}]]]
+puts [format "%-32s %10s  %s" group "slack ps" "worst path"]
+foreach {label spec} $groups {
+    if {[llength [lindex $spec 1]] == 0 || [llength [lindex $spec end]] == 0} {
+        fail "$label matches no pin"
+    }
+    set paths [find_timing_paths -path_delay max {*}$spec -group_path_count 1]
+    if {![llength $paths]} {
+        fail "$label has no timed path"
+    }
+    set path [lindex $paths 0]
+    puts [format "%-32s %10.1f  %s to %s" $label [get_property $path slack] \
+        [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+    report_checks -path_delay max {*}$spec -digits 1
 }
-puts [format "%-32s %9s %10s  %s" group endpoints "slack ps" "worst endpoint"]
-dict for {label pattern} $groups {
-    set pins [get_pins $pattern]
-    if {![llength $pins]} {
-        fail "no endpoint matches $pattern"
-    }
-    set worst inf
-    set worst_pin ""
-    foreach pin $pins {
-        set slack [get_property $pin slack_max]
-        if {$slack ne "" && $slack < $worst} {
-            set worst $slack
-            set worst_pin [get_full_name $pin]
-        }
-    }
-    if {$worst_pin eq ""} {
-        fail "$label has no timed endpoint"
-    }
-    puts [format "%-32s %9d %10.1f  %s" $label [llength $pins] $worst $worst_pin]
-}
-report_checks -path_delay max -to [get_pins {pc_rsp_data*_reg/D}] -digits 1
-report_checks -path_delay max -to [get_pins {commit_total*_reg/D}] -digits 1
-report_checks -path_delay max -to [get_pins {g_engine*.u_givens.g_lane*.u_lane.*_reg/D}] -digits 1
 puts "RISK PATHS DONE"
