@@ -15,5 +15,13 @@ set_false_path -setup -from [get_ports {scan_en test_mode}]
 # Reset pins as the tester drives them in shift mode, so that hold repair sees the short wire
 # into each synchronizer's first flop
 unset_path_exceptions -hold -from [get_ports {rst_core_n rst_reg_n}]
+
+# With test mode free, the reset pins also reach every register through the test-mode reset
+# mux, and the hold relation's reference pin would put the clock's insertion delay into their
+# arrival against the functional bound (-336 ps into u_slots.age at SS). In the functional
+# mode the pins reach only their synchronizers, under the bound that the sign-off checks in
+# constraints/func.sdc; the mux path exists only in test mode, which the shift mode times at
+# 10 ns. So the flow gives the reset pins no setup paths.
+set_false_path -setup -from [get_ports {rst_core_n rst_reg_n}]
 set_input_delay {*}$core_clock -min 0 [get_ports rst_core_n]
 set_input_delay {*}$reg_clock -min 0 [get_ports rst_reg_n]
