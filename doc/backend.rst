@@ -154,85 +154,30 @@ cells. Any other empty cell, or a layout without vias, stops the stream.
 Results
 =======
 
-The figures in this section are the first pass's; the second pass, which finished routing,
-is runs/backend-second-pass.rst.
+The figures in this section are the closure run's (runs/closure-run.rst), the frozen RTL
+through the flow as committed. The earlier passes are runs/backend-first-pass.rst and
+runs/backend-second-pass.rst.
 
-The figures below are from the first run of the back end on the placed RTL of 51,975 cells
-(setup slack +45.1 ps at SS after placement). The stages ran with the same commands as the
-make rules.
+======================= ========== ========= ========= ==========================================
+Stage                   Wall time  Setup SS  Hold FF   Result
+======================= ========== ========= ========= ==========================================
+placement repair        3 min      -1.6      -         58,744 cells, 56%
+scan stitching          3 min      -2.1      -         8 chains, 7,238 flops
+clock tree              11 min     +10.0     +8.1      1,450 hold buffers, 57%
+global route            9 min      +9.2      +10.0     no overflow
+detailed route          86 min     -         -         no marker after the 4th iteration
+ECO                     43 min     +12.7     +9.8      88 hold buffers, 3 cells resized, no marker
+fill, final views, GDS  8 min      +12.7     +9.8      every row site filled
+======================= ========== ========= ========= ==========================================
 
-======================= =========== =======================================================
-Stage                   Run time    Result
-======================= =========== =======================================================
-scan                    80 s        7,382 flops on eight chains, 668 buffers in 9 nets
-cts                     346 s       1,884 hold buffers, 56% utilization
-route, global           13 min      no overflow after six extra iterations, then repair
-route, detailed         over 2 h    38,934 violations after the first pass, still running
-======================= =========== =======================================================
+Slack is in ps: placement estimates up to the clock tree, the global route's parasitics at
+global route, and the flow's own extraction from the ECO on (the ECO row gives the final
+extraction after it). Global routing used 44% of M2, 35% of M3, 28% of M4 and 17% or less
+above.
 
-Clock tree
-----------
-
-These figures are measured by the clock tree report on the tree database with parasitics
-estimated from placement (clock wires on M5), because no routed database was ready.
-
-====== =============== ======== =============================================================
-Corner Insertion delay Skew     Latest sink
-====== =============== ======== =============================================================
-SS     355.1 ps        53.4 ps  ``g_engine[0].u_givens.g_lane[3].u_lane.partial_carry[17]_reg``
-FF     235.4 ps        44.0 ps  the same flop
-====== =============== ======== =============================================================
-
-The insertion delay at SS is 5 ps over the limit. The latest sinks sit behind the clock gate of
-engine 0, whose tree is five buffers deep below the gate. On that path the clock port takes
-42 ps (the port's driving cell into the trunk wire), the two trunk repeaters 66 ps, and the
-gate 32 ps. The SRAM clock pins arrive between 304 and 346 ps at SS, inside the registers' spread
-of 302 to 355 ps, so the SRAMs add nothing to the skew.
-
-Timing
-------
-
-Slack is in ps, from placement parasitics after the tree and from the global route after
-routing repair.
-
-=============================== ========= ========= ========= =========
-Point                           Setup SS  Hold SS   Setup FF  Hold FF
-=============================== ========= ========= ========= =========
-After the tree, before repair   +18.7     -54.6     +239.0    -52.2
-After the tree and repair       +18.7     +24.4     +239.0    +9.9
-Global route, before repair     -32.5     +18.8     +217.5    +3.7
-Global route, after repair      +0.5      +27.3     +217.5    +9.8
-=============================== ========= ========= ========= =========
-
-Total negative slack is 0 at every point but global route before repair (-1,094.5 ps at SS,
-75 endpoints). Repair there swapped six cells to a faster flavour and added 100 hold
-buffers.
-
-Routing
--------
-
-Global routing used 39% of M2, 38% of M3, 19% of M4 and 12% or less above. The first
-detailed routing pass left 38,934 violations, nearly all on M2 and M3:
-
-============== ======= ======= ======
-Kind           M2      M3      Others
-============== ======= ======= ======
-Short          1,690   10,676  273
-Recheck        9,013   4,367   581
-eolKeepOut     6,516   496     262
-Metal spacing  435     1,753   928
-EOL            1,217   431     89
-Cut spacing    0       0       207
-============== ======= ======= ======
-
-Each pass takes close to an hour on four threads, so the routed database, the fill and the
-final views were not ready when this record was written.
-
-SLVT share
-----------
-
-The tree database holds 1,031 SLVT cells out of 55,568 standard cells (1.9%). The placed
-database had none, so all of them come from the clock tree stage.
+On the routed and extracted database the clock tree report gives 319.5 ps of insertion and
+70.4 ps of skew at SS and 228.8 ps and 65.4 ps at FF, SRAM clock pins included, and the
+SLVT share is 1.1% (664 of 61,086 standard cells).
 
 Checks
 ======
@@ -311,20 +256,8 @@ The clock tree figures above and these demonstrations used a SPEF of the placeme
 Open items
 ==========
 
-The first pass's open points are settled: detailed routing finished (six markers left, from
-the floorplan), the final views and the GDS exist, the routed clock tree is inside its limits
-(311.0 ps and 56.1 ps at SS), the scan shift simulation passes on the final netlist, and every
-stage ran through make. The estimate-based trial that lowered the insertion delay is
-runs/clock-insertion.rst. What stays open, from the second pass and its whole sign-off run
-(runs/backend-second-pass.rst, runs/signoff-first-run.rst):
-
-* Six M4 spacing markers where the stacked store macros abut: a gap of one row between the
-  macros of a column, in the floorplan.
-* Hold: the flow repairs against the functional constraints only, so the shift mode's reset
-  pins (-6.8 ps at FF) were never seen; one functional endpoint into the report buffer misses
-  by 2.2 ps at FF.
-* Slew: ten ``SE`` pins of one scan enable branch at 330 ps against 320 ps at FF.
-* An ECO stage for these on the routed database (``flow/eco.tcl``) failed its one trial and is
-  outside the flow.
-* The detailed router ran all 64 iterations at six markers from the seventh; a cap on its
-  iterations waits for the next run.
+The misses of the first whole sign-off run are closed by the closure run: the stacked store
+macros stand 0.096 um apart and the router ends with no marker, the macro grid's stacks keep
+two cut columns, the flow's constraints free the test pins so that the repairs see the scan
+enable tree and the reset pins' hold, and the ECO is a stage of the flow. Detailed routing
+stops after 16 iterations and reached no marker in five.

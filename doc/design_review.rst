@@ -137,8 +137,8 @@ against 941 ps at SS, pin counts per edge, an insertion estimate of about 260 to
 Status
 ======
 
-The runs named here are the sign-off tool's bench runs (``signoff run signoff/bfm.toml
---only bench``), which pass on the current RTL, and the project's own checks.
+The runs named here are the sign-off tool's bench runs, which pass on the current RTL in
+sign-off run 2 (``make signoff``, runs/closure-run.rst), and the project's own checks.
 
 ======== ==================================================================================
 Id       Status
@@ -149,17 +149,17 @@ R2       covered: ``workload`` holds 2 x ENGINES low cycles of ``pc_req_ready`` 
 R3       covered: model tests of the directed codes pass, ``mixed`` carries them bit-exact
 R4       covered: ``fill_truncate`` passes; the slot manager's assertion never fired
 R5       covered: ``reset_core`` and ``reset_reg`` pass
-R6       covered by the four-state check (``scripts/xcheck.sh``, passes) and by sign-off's
-         gate-level runs from three random starts and all ones, which pass on the
-         synthesized and the final netlist (first whole sign-off run)
+R6       covered by the four-state check (``scripts/xcheck.sh``, passes on the final netlist
+         of the closure run) and by sign-off's gate-level runs from three random starts and
+         all ones, which pass on the synthesized and the final netlist (sign-off run 2)
 R7       covered: ``reset_core`` passes
 R8       covered: ``reset_core`` passes
-R9       sign-off's grid and ir checks pass on the routed layout (first whole sign-off run,
-         runs/signoff-first-run.rst)
-R10      the frozen core is 132.03 um tall, so the store stands in three-high columns
-         (runs/rtl-freeze.rst); the floorplan check and sign-off's placement and macros
-         checks pass. The columns stack their macros with no gap, which leaves six M4
-         spacing markers at the abutments (runs/backend-second-pass.rst): open
+R9       sign-off's grid and ir checks pass on the routed layout (sign-off run 2: 1.87% on
+         VDD and 2.04% on VSS against 3%, runs/closure-run.rst)
+R10      the frozen core is 130.14 um tall, so the store stands in three-high columns with
+         0.096 um between stacked macros (runs/rtl-freeze.rst); the floorplan check passes in
+         CI and on the final database, and sign-off's placement, macros and routing checks
+         pass with no marker (sign-off run 2, runs/closure-routing.rst)
 S1-S3    covered: ``reset_core`` passes
 S4       covered: ``sequencer`` passes
 ======== ==================================================================================

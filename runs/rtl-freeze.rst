@@ -35,5 +35,38 @@ need, so the store stands in three-high bit-slice columns (design review finding
 column from bank 0 at the core's south edge to bank 2 at 131.424 um, and the report buffer at
 x = 99.792 um against the north edge. The floorplan check passes on this arrangement in CI.
 
-The die area is held from here as a goal in ``signoff/bfm.toml`` (``die_area_um2`` at most
-29,810.1 um2), so that a later change that grows the outline fails sign-off.
+The die area is held from here as a goal (``die_area_um2`` at most 29,810.1 um2, in the
+specification's limits), so that a later change that grows the outline fails sign-off.
+
+Correction of the outline
+=========================
+
+The table above sized the core at 3:2, but the specification's outline is the die, and the
+abstract LEF's SIZE is what the SoC sees: 208.710 x 142.830 um is 1.461:1. The floorplan stage
+now solves for a 3:2 die whose core, the die less the 5.4 um margin on each side, holds the
+frozen cells and macros at 53% (the derivation is in the floorplan document). The same
+frozen netlist gives:
+
+=============================== ===================== ====================================
+Quantity                        Value                 Source
+=============================== ===================== ====================================
+Standard cell area              7,236.8 um2           floorplan stage, closure run
+Macro area                      6,601.1 um2           unchanged
+Core                            200.610 x 130.140 um  3,715 sites by 482 rows, 26,107.4 um2
+Starting utilization            53.00%                cells and macros over the core
+Die (5.4 um margin)             211.410 x 140.940 um  1.5000:1, 29,796.1 um2
+=============================== ===================== ====================================
+
+The die is under the 29,810.1 um2 goal. The core is 130.14 um tall, which still holds three
+stacked store macros with the two 0.096 um gaps that the M4 spacing needs (126.192 um), so
+the store keeps its three-high bit-slice columns: slice 0 at x = 139.104 um in R0, slice 1 at
+155.952 um in MY, slice 2 at 189.216 um in R0, banks at y = 5.424, 47.520 and 89.616 um, and
+the report buffer at x = 98.064 um, y = 101.904 um. The RTL is not changed.
+
+A reset distribution change was prepared for the closure (a registered copy of the
+synchronized core reset for each unit, against the first whole sign-off run's worst setup
+paths, the reset fan-out). It delays the core's release by one clock, and every bench run
+then failed on the bench's two-flop reset model (for example ``first cycle after core reset:
+mac_rx_tready 0 pc_req_ready 0``), so it was not taken into the closure run and the RTL stays
+as frozen. The closure run's worst setup paths are no longer the reset fan-out, and setup
+is met by 12.7 ps at SS (runs/closure-setup.rst).

@@ -27,6 +27,15 @@ back end 3, global route  global route    +1.5      0         +28.2    0        
 back end 3, routed        GDS             +1.7      0         +26.4    0          6      14,355 um2 (55%)
 sign-off run 1 (whole)    sign-off        +1.7      0         -6.8     -          6, 85  7,656 um2 cells
 ECO trial 2 (not in flow) ECO, filled     +1.8      0         +7.6 FF  -          6      54 cells added
+CI, closure flow          scan on gpl     -462.6    -         +9.4     -          -      58,231 cells
+closure, placement        placement       -1.6      -6.5      -        -          -      58,744 cells, 56%
+closure, clock tree 1     clock tree      -294.5    -90,604   -52.1 FF -          -      stopped
+closure, clock tree       clock tree      +10.0     0         +8.1 FF  -          -      1,450 hold buffers, 57%
+closure, global route     global route    +9.2      0         +10.0 FF 0          -      -
+closure, detailed route   detailed route  +3.6      0         +4.7 FF  0          0      -
+closure, ECO 1            final           -44.7     -1,621    +9.4 FF  0          0      88 hold buffers, 1 clone
+closure, ECO 2            final           +12.7     0         +9.8 FF  0          0      88 hold buffers
+sign-off run 2 (whole)    sign-off        +12.7     0         +9.8 FF  -          0      8,190 um2 cells
 ========================= =============== ========= ========= ======== ========== ====== =================
 
 Place 1 used a stand-in extractor and no setup repair, and its worst paths all started at the
@@ -62,3 +71,15 @@ ECO trial 2 is ``flow/route_spef.tcl`` and then ``flow/eco.tcl`` on back end 3's
 copy; its slack figures are the flow's own extraction, and ``signoff run --only
 slack,electrical,routing`` on it passed slack in every mode and corner but still failed the
 ten scan-enable slews (runs/signoff-first-run.rst). It is not part of the flow yet.
+
+The closure rows are the frozen RTL through the closure flow (runs/closure-run.rst): a 3:2
+die, gaps between stacked store macros, two-column macro grid stacks, the flow constraints
+with the test pins free, global placement without timing iterations, and an ECO stage on the
+routed database. The CI row is ``.ci/run`` in a clean clone (runs/ci-time.rst); its slack is
+the unrepaired, unlegalized global placement with the scan enable and test mode free, which
+CI does not judge. Clock tree 1 was the first attempt, stopped when the free test pins opened
+paths that no mode has (runs/closure-hold-slew.rst). The detailed route row's slack is the
+ECO stage's reading of the routed database's own extraction, before repair. ECO 1 cloned a
+gate on estimated wires and missed setup once routed (runs/closure-setup.rst); ECO 2 is the
+stage as committed. Slack in the ECO rows is the final stage's extraction; hold is at FF.
+Sign-off run 2 is ``make signoff SIGNOFF_ARGS=--record`` on ECO 2's layout.
