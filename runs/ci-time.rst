@@ -48,3 +48,7 @@ floorplan and scan check                        about 20 s
 
 The early run passed placement, exceptions, constrained and sdc, and the floorplan check
 passed on the same database.
+
+The same ``.ci/run`` in a fresh clone of 3e5eb8e, which has the same flow, ran beside a
+whole sign-off run with ``--release`` and a ``make views`` and took 1,275 s (21.3 minutes),
+exit 0.

@@ -14,11 +14,18 @@ The routed layout of the closure run: wiring on M3 (green) to M7, the M9 supply 
 outlines, the store's nine SRAM macros in three-high columns on the east and the report
 buffer at the north. Drawn from the GDS by `make picture` (flow/route_image.py).
 
-The block is **signed off**: one `make signoff` in a build folder that was empty at the start
-of the session ended `SIGNOFF PASS bfm: 29 passed; not applicable: frozen, antenna, rebuilt,
-levels, record` in both modes at SS, TT and FF, and the project's own post-layout scripts all
-pass on the same routed, extracted database (runs/closure-run.rst). `signoff/pending` is
-empty. The release run is recorded in runs/release-1.0.rst.
+The block is **signed off**, and this is **release 1.0** (runs/release-1.0.rst). On the closure
+run's layout, `make signoff` ended `SIGNOFF PASS bfm: 29 passed; not applicable: frozen,
+antenna, rebuilt, levels, record` in both modes at SS, TT and FF, the project's own
+post-layout scripts all pass on the same routed, extracted database, and
+`signoff run signoff/bfm.toml --release` ended `SIGNOFF PASS bfm: 30 passed; not applicable:
+frozen, antenna, rebuilt, levels` (runs/closure-run.rst). `signoff/pending` is empty. The
+release commit changes no source, script or constraint from 3eb60be, the flow that made the
+layout.
+
+The build folder was empty at the start of the session. `make gds` was restarted after each
+fix from the stage whose inputs changed (the stages are content-hashed, so the final database
+is what the committed scripts give), and then one `make signoff` ran to the verdict.
 
 ## Targets
 
@@ -49,7 +56,7 @@ Figures on the layout are from the closure run at commit 3eb60be: `make gds` and
 | Outline | 3:2 die at 53% starting utilization, at most 29,810.1 um2 | die 211.410 x 140.940 um (1.5000:1, 29,796.1 um2), core 200.610 x 130.140 um at 53.00% | floorplan stage; `scripts/check_floorplan.tcl` on the final database; sign-off run 2, `goals` |
 | Scan chains | eight, one clock each | 8 chains (7 x 1,022 to 1,023 flops on `clk_core`, 82 on `clk_reg`), shift simulation passes on the final netlist | `scripts/scan_shift_sim.sh` in `make signoff` |
 | Control outputs after each reset | never unknown | no unknown in the four-state simulation | `scripts/xcheck.sh` in `make signoff` |
-| CI time | about 20 minutes | 17.1 minutes in a clean clone | runs/ci-time.rst |
+| CI time | about 20 minutes | 17.1 minutes in a clean clone on an idle machine, 21.3 minutes beside a sign-off run | runs/ci-time.rst |
 
 Figures that rest on the abstract SRAM views (fixed 218 ps read, 50 ps setup and hold, one
 view for every corner) are estimates. The named risk paths have +544.2 ps (the store's
@@ -80,7 +87,8 @@ RTL, takes the design through synthesis, floorplan, power grid and global placem
 the scan chains on the globally placed database, runs the tool's early checks on it, and holds
 it to the floorplan and scan targets (utilization, 3:2 die, macro legality, orientation and
 stacking gap, channels, pin sides, routing layers, eight chains of one clock each). In a
-fresh clone with an empty `HOME`, `.ci/run` took 17.1 minutes (runs/ci-time.rst).
+fresh clone with an empty `HOME`, `.ci/run` took 17.1 minutes on an idle machine and 21.3
+minutes beside a sign-off run (runs/ci-time.rst).
 
 `make signoff` rebuilds the block from a clean checkout to GDS: placement, scan stitching, the
 clock tree, global and detailed routing, an ECO stage on the routed database, fill and the GDS
