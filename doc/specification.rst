@@ -330,6 +330,55 @@ location after placement. No chain mixes clocks, and none ends on a synchronizer
 stage. Each engine, the extractor and the change monitor have a clock gate, with its test
 enable from ``scan_en``, that is open while work is queued or the domain is in reset.
 
+Register groups that load seldom have gates of their own, so that their clock runs only on
+the edges where they can change. Their enables are the groups' own load conditions or a
+superset of them, so every register takes exactly the values that it would take on the
+ungated clock.
+
+============================== ================ ===================================================
+Gate                           Flops            Open on
+============================== ================ ===================================================
+Store result buffer (each)     202              the store taking its engine's result
+Store write word               192              the write edge of a tone (``stage3_valid``)
+Station table                  1,034            a register access being performed, a commit, or
+                                                reset (the address and data, which cross from
+                                                ``clk_reg``, stay out of the enable)
+Slot ages                      176              a tick, or an edge where the oldest report can be
+                                                decided (``total_valid`` or a waiting total)
+============================== ================ ===================================================
+
+The SRAM macros' clocks are gated too, because a macro's clock pin draws the same energy on
+every edge whether or not the macro is enabled (1.345 pJ for a store macro, 2.86 mW at the core
+clock). Each store bank has one gate that feeds its three macros, and the report buffer has
+one gate for its write clock and one for its read clock. All five are ``bfm_clock_gate``
+instances with the test enable from ``scan_en``, and all are open while the core domain is in
+reset.
+
+============================== ========================================================== ==================================
+Gate                           Enable                                                     Registers behind the enable
+============================== ========================================================== ==================================
+``u_store.g_bank[b]``          the bank's chip enable: update path bank select or         ``bank_enable[b]`` in the store,
+                               precoder bank select                                       ``found_bank[b]`` in the precoder
+``u_report_buffer`` write      unpacker in the start, body or pad state                   unpacker ``state``
+``u_report_buffer`` read       extractor holds at least one report                        extractor ``record_count``
+============================== ========================================================== ==================================
+
+A store gate's enable is the chip enable that its macros sample at the same edge, so the gate
+opens on exactly the edges where the bank is accessed, whichever path asked. It is never taken
+from the store's three-edge reservation (``pc_block``). The bank of a report's first write, and
+of the first old-matrix read after a commit, is known only once that commit has happened, and
+the commit can fall inside the reservation window (design review finding R11). The precoder
+registers its one-hot bank select at edge 1, beside ``rd_valid``, so that every enable is at
+most one gate from a register. The report buffer's write and read enables are decoded from
+several registers, so its two gates open on a registered superset of each enable instead. A gate whose enable is high on an edge where its macro is
+not enabled costs only that edge's clock energy.
+
+An enable must meet the gate's setup at the gate's own clock pin, which sees the edge one gate
+delay earlier than the macros. With every enable at most one gate from a register this leaves
+most of the cycle. In shift mode ``scan_en`` opens every gate. In capture the gates follow
+their enables, so the macros see the same clocks as in functional mode. The ports and every
+latency behave exactly as without the gates.
+
 Internal structure
 ==================
 
@@ -419,7 +468,7 @@ Edge     Stage
 ======== ===================================================================
 0        port register: station and tone, when ``pc_req_valid`` and ``pc_req_ready``
 1        lookup register: slot, matrix present, stale flag, tone
-2        macro read in the slot's bank (``rd_valid``, ``rd_slot``, ``rd_tone`` from stage 1)
+2        macro read in the slot's bank (``rd_valid``, ``rd_bank``, ``rd_slot``, ``rd_tone`` from stage 1)
 3        slice mux register in the store (``rd_data``)
 4        output register at the east edge: ``pc_rsp_*``
 ======== ===================================================================
@@ -438,8 +487,8 @@ Steering store ``fakeram_256x64``     9       three banks of three macros, a ban
 
 Each macro sits behind a wrapper. The store macros are single-ported with a 218 ps read and
 50 ps setup and hold at every corner (abstract views, so figures that rest on them are
-estimates). The report buffer's write and read clocks both take ``clk_core``. The design never
-reads and writes one buffer address in the same cycle.
+estimates). The report buffer's write and read clocks both take ``clk_core``, each through its
+own gate. The design never reads and writes one buffer address in the same cycle.
 
 Floorplan
 =========

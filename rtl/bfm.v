@@ -129,6 +129,7 @@ module bfm #(
     ) u_regs (
         .clk            (clk_core),
         .rst            (core_rst),
+        .scan_en        (scan_en),
         .cross_req      (cross_req),
         .cross_write    (cross_write),
         .cross_addr     (cross_addr),
@@ -205,9 +206,11 @@ module bfm #(
     );
 
     // report unpacker and buffer
+    wire        buf_write_open;
     wire        buf_we;
     wire [6:0]  buf_waddr;
     wire [63:0] buf_wdata;
+    wire        buf_read_open;
     wire        buf_re;
     wire [6:0]  buf_raddr;
     wire [63:0] buf_rdata;
@@ -236,6 +239,7 @@ module bfm #(
         .rx_tready     (mac_rx_tready_raw),
         .sta_aid       (sta_aid),
         .sta_enable    (sta_enable),
+        .buf_write_open (buf_write_open),
         .buf_we        (buf_we),
         .buf_waddr     (buf_waddr),
         .buf_wdata     (buf_wdata),
@@ -253,13 +257,17 @@ module bfm #(
     );
 
     bfm_report_buffer u_report_buffer (
-        .clk   (clk_core),
-        .we    (buf_we),
-        .waddr (buf_waddr),
-        .wdata (buf_wdata),
-        .re    (buf_re),
-        .raddr (buf_raddr),
-        .rdata (buf_rdata)
+        .clk        (clk_core),
+        .rst        (core_rst),
+        .scan_en    (scan_en),
+        .write_open (buf_write_open),
+        .we         (buf_we),
+        .waddr      (buf_waddr),
+        .wdata      (buf_wdata),
+        .read_open  (buf_read_open),
+        .re         (buf_re),
+        .raddr      (buf_raddr),
+        .rdata      (buf_rdata)
     );
 
     // angle extractor
@@ -275,6 +283,7 @@ module bfm #(
         .clk           (clk_core),
         .rst           (core_rst),
         .scan_en       (scan_en),
+        .buf_read_open (buf_read_open),
         .buf_re        (buf_re),
         .buf_raddr     (buf_raddr),
         .buf_rdata     (buf_rdata),
@@ -341,6 +350,7 @@ module bfm #(
     wire         total_prior_valid;
     wire         pc_block;
     wire         pc_rd_valid;
+    wire [2:0]   pc_rd_bank;
     wire [3:0]   pc_rd_slot;
     wire [5:0]   pc_rd_tone;
     wire [191:0] pc_rd_data;
@@ -350,6 +360,7 @@ module bfm #(
     ) u_store (
         .clk           (clk_core),
         .rst           (core_rst),
+        .scan_en       (scan_en),
         .result_valid  (result_valid),
         .result_ready  (result_ready),
         .result_data   (result_data),
@@ -370,6 +381,7 @@ module bfm #(
         .cmp_tag       (cmp_tag),
         .pc_block      (pc_block),
         .pc_rd_valid   (pc_rd_valid),
+        .pc_rd_bank    (pc_rd_bank),
         .pc_rd_slot    (pc_rd_slot),
         .pc_rd_tone    (pc_rd_tone),
         .pc_rd_data    (pc_rd_data)
@@ -400,6 +412,7 @@ module bfm #(
     ) u_slots (
         .clk               (clk_core),
         .rst               (core_rst),
+        .scan_en           (scan_en),
         .tick              (tick),
         .sta_lifetime      (sta_lifetime),
         .sta_threshold     (sta_threshold),
@@ -457,6 +470,7 @@ module bfm #(
         .lookup_valid   (lookup_valid),
         .lookup_stale   (lookup_stale),
         .rd_valid       (pc_rd_valid),
+        .rd_bank        (pc_rd_bank),
         .rd_slot        (pc_rd_slot),
         .rd_tone        (pc_rd_tone),
         .rd_data        (pc_rd_data),

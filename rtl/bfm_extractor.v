@@ -6,6 +6,7 @@ module bfm_extractor #(
     input  wire               clk,
     input  wire               rst,
     input  wire               scan_en,
+    output wire               buf_read_open,
     output wire               buf_re,
     output wire [6:0]         buf_raddr,
     input  wire [63:0]        buf_rdata,
@@ -44,6 +45,7 @@ module bfm_extractor #(
     wire        mu = records[1];
     wire        two_col = records[0];
     wire        active = record_count != 3'd0;
+    wire [23:0] records_next = {6'd0, records[23:6]};
     integer     entry;
 
     assign start_ready = record_count != 3'd4;
@@ -57,7 +59,7 @@ module bfm_extractor #(
                 if (push && push_slot == entry[2:0]) begin
                     records[6*entry +: 6] <= {start_station, start_mu, start_two_col};
                 end else if (pop && entry < 3) begin
-                    records[6*entry +: 6] <= records[6*entry + 6 +: 6];
+                    records[6*entry +: 6] <= records_next[6*entry +: 6];
                 end
             end
             record_count <= record_count + {2'd0, push} - {2'd0, pop};
@@ -112,6 +114,7 @@ module bfm_extractor #(
 
     // read ahead while the window has room
     assign buf_re = active & (words_read != report_words) & (read_ptr != buf_wr_ptr) & ({1'b0, window_words} + {2'd0, read_pending} <= 3'd2);
+    assign buf_read_open = active;
     assign buf_raddr = read_ptr[6:0];
     assign buf_rd_ptr = captured_ptr;
 

@@ -13,6 +13,7 @@ module bfm_precoder (
     input  wire         lookup_valid,
     input  wire         lookup_stale,
     output wire         rd_valid,
+    output wire [2:0]   rd_bank,
     output wire [3:0]   rd_slot,
     output wire [5:0]   rd_tone,
     input  wire [191:0] rd_data,
@@ -30,6 +31,7 @@ module bfm_precoder (
     // edge 1, lookup register
     reg       found_valid;
     reg       found_read;
+    reg [2:0] found_bank;
     reg [3:0] found_slot;
     reg       found_stale;
     reg [5:0] found_tone;
@@ -55,6 +57,7 @@ module bfm_precoder (
             port_valid  <= 1'b0;
             found_valid <= 1'b0;
             found_read  <= 1'b0;
+            found_bank  <= 3'd0;
             read_valid  <= 1'b0;
             mux_valid   <= 1'b0;
             out_valid   <= 1'b0;
@@ -62,6 +65,8 @@ module bfm_precoder (
             port_valid  <= req_valid & ~pc_block;
             found_valid <= port_valid;
             found_read  <= port_valid & lookup_valid;
+            found_bank  <= {3{port_valid & lookup_valid}} &
+                           {lookup_slot[3:2] == 2'd2, lookup_slot[3:2] == 2'd1, lookup_slot[3:2] == 2'd0};
             read_valid  <= found_valid;
             mux_valid   <= read_valid;
             out_valid   <= mux_valid;
@@ -87,6 +92,7 @@ module bfm_precoder (
 
     assign lookup_station = port_station;
     assign rd_valid       = found_read;
+    assign rd_bank        = found_bank;
     assign rd_slot        = found_slot;
     assign rd_tone        = found_tone;
     assign rsp_valid      = out_valid;

@@ -6,6 +6,7 @@ module bfm_regs #(
 ) (
     input  wire                   clk,
     input  wire                   rst,
+    input  wire                   scan_en,
     input  wire                   cross_req,
     input  wire                   cross_write,
     input  wire [7:0]             cross_addr,
@@ -134,6 +135,17 @@ module bfm_regs #(
     // station table
     wire [32*STATIONS-1:0] station_read;
 
+    // The station table changes only on an access or a commit, so its clock runs only
+    // then and in reset. The enable leaves out the address, which crosses from clk_reg.
+    wire table_clock;
+
+    bfm_clock_gate u_table_gate (
+        .clk         (clk),
+        .enable      ((req_sync & ~acknowledge) | commit_valid | rst),
+        .test_enable (scan_en),
+        .gclk        (table_clock)
+    );
+
     genvar i;
     generate
         for (i = 0; i < STATIONS; i = i + 1) begin : g_station
@@ -154,7 +166,7 @@ module bfm_regs #(
             reg [23:0] threshold;
             reg [23:0] total;
 
-            always @(posedge clk) begin
+            always @(posedge table_clock) begin
                 if (rst) begin
                     aid <= 11'd0;
                     enable <= 1'b0;

@@ -5,6 +5,7 @@ module bfm_slots #(
 ) (
     input  wire                   clk,
     input  wire                   rst,
+    input  wire                   scan_en,
     input  wire                   tick,
     input  wire [16*STATIONS-1:0] sta_lifetime,
     input  wire [24*STATIONS-1:0] sta_threshold,
@@ -214,6 +215,17 @@ module bfm_slots #(
         end
     end
 
+    // Ages change only on a tick or a commit, and a commit needs a decision, so
+    // their clock runs only on ticks and on edges where a decision can fall.
+    wire age_clock;
+
+    bfm_clock_gate u_age_gate (
+        .clk         (clk),
+        .enable      (tick | total_valid | total_wait),
+        .test_enable (scan_en),
+        .gclk        (age_clock)
+    );
+
     // move pointers, invalidation first
     genvar station;
     generate
@@ -235,7 +247,7 @@ module bfm_slots #(
 
             // Ages are kept per station rather than per slot, because only a slot
             // that a station points at has an age anyone reads.
-            always @(posedge clk) begin
+            always @(posedge age_clock) begin
                 if (committing) begin
                     age[16*station +: 16] <= 16'd0;
                 end else if (tick && age[16*station +: 16] != 16'hFFFF) begin

@@ -5,6 +5,7 @@ module bfm_store #(
 ) (
     input  wire                   clk,
     input  wire                   rst,
+    input  wire                   scan_en,
     input  wire [ENGINES-1:0]     result_valid,
     output wire [ENGINES-1:0]     result_ready,
     input  wire [192*ENGINES-1:0] result_data,
@@ -25,6 +26,7 @@ module bfm_store #(
     output wire [9:0]             cmp_tag,
     output wire                   pc_block,
     input  wire                   pc_rd_valid,
+    input  wire [2:0]             pc_rd_bank,
     input  wire [3:0]             pc_rd_slot,
     input  wire [5:0]             pc_rd_tone,
     output wire [191:0]           pc_rd_data
@@ -42,10 +44,10 @@ module bfm_store #(
     endfunction
 
     // engine result buffers
-    reg [ENGINES-1:0]     buffer_valid;
-    reg [ENGINES-1:0]     buffer_claimed;
-    reg [192*ENGINES-1:0] buffer_data;
-    reg [10*ENGINES-1:0]  buffer_tag;
+    reg  [ENGINES-1:0]     buffer_valid;
+    reg  [ENGINES-1:0]     buffer_claimed;
+    wire [192*ENGINES-1:0] buffer_data;
+    wire [10*ENGINES-1:0]  buffer_tag;
 
     // tone pipeline from the decision edge
     reg             stage1_valid;
@@ -125,12 +127,25 @@ module bfm_store #(
                 end
             end
 
-            always @(posedge clk) begin
-                if (take) begin
-                    buffer_data[192*engine +: 192] <= result_data[192*engine +: 192];
-                    buffer_tag[10*engine +: 10]    <= result_tag[10*engine +: 10];
-                end
+            // The result buffer loads once per stored tone, so its clock runs only then
+            wire        buffer_clock;
+            reg [191:0] data;
+            reg [9:0]   tag;
+
+            bfm_clock_gate u_clock_gate (
+                .clk         (clk),
+                .enable      (take),
+                .test_enable (scan_en),
+                .gclk        (buffer_clock)
+            );
+
+            always @(posedge buffer_clock) begin
+                data <= result_data[192*engine +: 192];
+                tag  <= result_tag[10*engine +: 10];
             end
+
+            assign buffer_data[192*engine +: 192] = data;
+            assign buffer_tag[10*engine +: 10]    = tag;
         end
     endgenerate
 
@@ -220,15 +235,22 @@ module bfm_store #(
     end
 
     // The write word stays until the compare cycle after the write, so it loads
-    // only for a write.
-    always @(posedge clk) begin
-        if (stage3_valid) begin
-            write_data <= buffer_data[192*stage3_engine +: 192];
-        end
+    // only for a write, on a clock that runs only then.
+    wire write_clock;
+
+    bfm_clock_gate u_write_gate (
+        .clk         (clk),
+        .enable      (stage3_valid),
+        .test_enable (scan_en),
+        .gclk        (write_clock)
+    );
+
+    always @(posedge write_clock) begin
+        write_data <= buffer_data[192*stage3_engine +: 192];
     end
 
     // share the macros with the precoder
-    wire [2:0] precoder_bank = {3{pc_rd_valid}} & bank_of(pc_rd_slot[3:2]);
+    wire [2:0] precoder_bank = pc_rd_bank;
     wire [7:0] precoder_row  = {pc_rd_slot[1:0], pc_rd_tone};
     wire [2:0] macro_enable  = bank_enable | precoder_bank;
 
@@ -239,10 +261,21 @@ module bfm_store #(
     generate
         for (bank = 0; bank < 3; bank = bank + 1) begin : g_bank
             wire [7:0] row = bank_enable[bank] ? update_row : precoder_row;
+            wire       bank_clock;
+
+            // Run a bank's clock only on the edges where its macros are enabled. The
+            // enable is the chip enable itself, so every path that reaches the macros,
+            // update or precoder, opens the gate.
+            bfm_clock_gate u_clock_gate (
+                .clk         (clk),
+                .enable      (macro_enable[bank] | rst),
+                .test_enable (scan_en),
+                .gclk        (bank_clock)
+            );
 
             for (slice = 0; slice < 3; slice = slice + 1) begin : g_slice
                 bfm_sram_256x64 u_macro (
-                    .clk   (clk),
+                    .clk   (bank_clock),
                     .ce    (macro_enable[bank]),
                     .we    (write_enable),
                     .addr  (row),
@@ -272,6 +305,7 @@ module bfm_store #(
     always @(posedge clk) begin
         if (!rst) begin
             assert (!(pc_rd_valid && (bank_enable != 3'd0)));
+            assert (pc_rd_bank == ({3{pc_rd_valid}} & bank_of(pc_rd_slot[3:2])));
         end
     end
 

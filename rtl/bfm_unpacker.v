@@ -13,6 +13,7 @@ module bfm_unpacker #(
     output wire                   rx_tready,
     input  wire [11*STATIONS-1:0] sta_aid,
     input  wire [STATIONS-1:0]    sta_enable,
+    output wire                   buf_write_open,
     output wire                   buf_we,
     output wire [6:0]             buf_waddr,
     output wire [63:0]            buf_wdata,
@@ -283,6 +284,7 @@ module bfm_unpacker #(
 
     // write the angle words and the padding
     assign buf_we    = (body_take & in_angles) | pad_write;
+    assign buf_write_open = state[2] | state[1];
     assign buf_waddr = wr_ptr[6:0];
     assign buf_wdata = (state == PAD) ? 64'd0 : head_data;
 

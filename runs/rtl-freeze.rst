@@ -70,3 +70,38 @@ then failed on the bench's two-flop reset model (for example ``first cycle after
 mac_rx_tready 0 pc_req_ready 0``), so it was not taken into the closure run and the RTL stays
 as frozen. The closure run's worst setup paths are no longer the reset fan-out, and setup
 is met by 12.7 ps at SS (runs/closure-setup.rst).
+
+Release 1.1: clock gating
+=========================
+
+Release 1.1 changes the RTL for power, each change against a figure of the power and area
+baseline of release 1.0 (runs/power-area-baseline.rst), the sign-off's own power check on the
+1.0 database at TT on ``test=workload``. The ports and every latency are unchanged.
+
+=================================== ================================================ ==================================
+Change                              Reason in the baseline                           Files
+=================================== ================================================ ==================================
+A clock gate for each store bank,   32.8 mW of the 87.5 mW is the macros' Liberty    ``bfm_store``, ``bfm_precoder``,
+enabled by the bank's chip enable,  power, 31.4 mW of it in their clock pins         ``bfm_report_buffer``,
+and a registered precoder bank      (1.345 pJ on every edge, enabled or not). Bank   ``bfm_unpacker``,
+select; write and read clock gates  0 is accessed on 14.4% of the workload's edges,  ``bfm_extractor``, ``bfm``
+for the report buffer               banks 1 and 2 on none, each report buffer port
+                                    on 6.5%.
+Clock gates for the store's result  175 ungated registers (2,733 flops) take a new   ``bfm_store``, ``bfm_regs``,
+buffers and write word, the         value on under 10% of their edges and draw       ``bfm_slots``, ``bfm``
+station table and the slot ages     3.5 mW in their flops and about 2.2 mW of the
+                                    clock tree. The largest are these groups:
+                                    ``u_store.buffer_data`` (384 flops, 256 edges),
+                                    the station table (1,034 flops, 11 edges or
+                                    fewer), ``u_store.cmp_new`` (192, 256 edges) and
+                                    ``u_slots.age`` (176, 10 edges).
+Shift of the extractor's record     the synthesis warning at ``bfm_extractor.v``     ``bfm_extractor``
+queue through a padded copy         line 60, a range select past the end of
+                                    ``records`` in a branch that never runs for the
+                                    last entry
+=================================== ================================================ ==================================
+
+The gates and their enables are specified in the Specification, section Test and clock gating.
+The store's and report buffer's gates take the place of the buffers that hung each SRAM's
+clock on the register tree in 1.0. The outline stays the one derived above: the floorplan now
+sizes it from the 1.0 netlist's 7,236.8 um2 rather than the current netlist's area.
