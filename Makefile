@@ -7,13 +7,14 @@ SIGNOFF_ARGS ?=
 CONFIG := signoff/bfm.toml
 BUILD := build
 
-.PHONY: all check model-test cases cases-check bench early-check signoff picture help
+.PHONY: all check model-test cases cases-check bench bench-engines3 early-check signoff picture help
 
 all: check
 
 help:
 	@echo "make check      model tests, bench, mutants, flow to global placement, early sign-off, floorplan check"
 	@echo "make signoff    whole flow to GDS and a full sign-off run"
+	@echo "make bench-engines3  testbench runs and the slot reuse case at three engines"
 
 # Reference model
 model-test:
@@ -30,6 +31,10 @@ cases-check:
 # Function checks on the sources
 bench:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/function
+
+# The testbench runs and the slot reuse case at three engines, with the clock gate checker
+bench-engines3:
+	BENCH_OUT=$(BUILD)/bench-engines3 scripts/bench_engines.sh 3
 
 include flow/flow.mk
 

@@ -96,6 +96,22 @@ Findings
      - The minimum core height for three-high columns is stated, with mirrored pairs at most two macros
        high for a shorter core. The arrangement is chosen from the measured area.
      - The floorplan check in CI and sign-off's placement and macros checks.
+   * - R11
+     - A store bank's clock gate enabled from the update path's three-cycle reservation can name the
+       wrong bank. With eleven stations in slots 0 to 10, report P of station 3 commits into slot 11 at
+       cycle c and frees slot 3 (bank 0). Report Q of station 7, whose tone 0 waited behind P, reads its
+       old matrix at c+1 and writes slot 3 at c+2. A gate enabled from the reservation made at c-1,
+       before slot 3 was free, keeps bank 0 closed at c+2, the write is lost and a later read of
+       station 7 tone 0 returns station 3's old matrix. Two reports of one station back to back (old
+       read from the wrong bank) and a slot returned by an abandoned report fail the same way.
+     - high
+     - Each bank's gate is enabled by the chip enable that its macros sample at the next edge
+       (``macro_enable[b] | rst``), and each report buffer port by a registered superset of its
+       enable.
+     - A checker bound into the store and the report buffer: every macro enabled at an edge of
+       ``clk_core`` must see its own clock pin rise. Bench ``bfm_reuse_tb`` with case ``slot_reuse``
+       (first writes and old-matrix reads on the slot that a commit or an abandonment has just freed
+       or filled), at two and three engines.
    * - S1
      - A write is acknowledged while ``reg_req`` is still high, and a short core reset clears the core's
        acknowledge. After the reset the core takes the still-high request as new and repeats the write.
@@ -160,6 +176,14 @@ R10      the frozen core is 130.14 um tall, so the store stands in three-high co
          0.096 um between stacked macros (runs/rtl-freeze.rst); the floorplan check passes in
          CI and on the final database, and sign-off's placement, macros and routing checks
          pass with no marker (sign-off run 2, runs/closure-routing.rst)
+R11      covered: ``bfm_reuse_tb`` case ``slot_reuse`` passes at two engines in the sign-off
+         coverage check and at three in ``make bench-engines3``, and the clock gate checker
+         never fired in it or in the twelve runs of ``bfm_tb``. With the bank gate taken from
+         the reservation (target or slot pointer one edge early) in a scratch copy of the RTL,
+         the case and the checker both fail, and station 7 tone 0 reads station 3's old matrix
+         (Dalhousie-BFM bench, section Clock gate test record). With the register clock gates
+         also in the RTL, the sign-off mutants check passes with 26 of 30 and 19 of 20; the
+         survivors are traced in the same document
 S1-S3    covered: ``reset_core`` passes
 S4       covered: ``sequencer`` passes
 ======== ==================================================================================

@@ -245,8 +245,43 @@ def case_malformed():
     return table, beats, expect
 
 
+def case_slot_reuse():
+    source = Source(0x5EED0006)
+    formats = {entry: (SU_TWO, MU_ONE, SU_ONE, MU_TWO)[entry % 4] for entry in range(model.STATIONS)}
+    table = station_table(source, formats)
+    beats, expect = [], []
+
+    def add(entry, outcome=COMMITTED, body_beats=None):
+        frame = report(source, table[entry].aid, formats[entry])
+        if body_beats is not None:
+            frame = frame[:body_beats + 1]
+            frame[-1] = frame[-1]._replace(last=1)
+        beats.extend(frame)
+        expect.append((outcome, entry))
+
+    # entries 0 to 10 take slots 0 to 10
+    for entry in range(model.STATIONS):
+        add(entry)
+
+    # Each later report writes first into the slot that the commit or abandonment just
+    # before it freed, and the repeats of entries 7 and 1 read their old matrices from the
+    # slot that the previous commit filled.
+    add(3)
+    add(7)
+    add(7)
+    add(5, ABANDONED, body_beats=12)
+    add(9)
+    add(1)
+    add(1)
+    return table, beats, expect
+
+
 CASES = (("workload", case_workload), ("mixed", case_mixed), ("same_station", case_same_station),
-         ("fill_truncate", case_fill_truncate), ("malformed", case_malformed))
+         ("fill_truncate", case_fill_truncate), ("malformed", case_malformed),
+         ("slot_reuse", case_slot_reuse))
+
+# cases whose bench reads back every committed matrix
+WITH_COMMITS = ("slot_reuse",)
 
 
 # Files
@@ -286,6 +321,15 @@ def final_lines(store):
     return lines
 
 
+def commit_lines(table, beats):
+    store, lines = model.Store(), []
+    for frame in model.split_reports(beats):
+        outcome = store.process(model.parse_report(frame, table))
+        if outcome.status == COMMITTED:
+            lines += ["%048x" % word for word in store.matrix[outcome.entry]]
+    return lines
+
+
 def write(folder, name, lines):
     path = os.path.join(folder, name)
     with open(path, "w", newline="\n") as handle:
@@ -317,6 +361,8 @@ def main():
         size += write(folder, name + ".cfg.mem", cfg_lines(table))
         size += write(folder, name + ".reports.mem", report_lines(outcomes))
         size += write(folder, name + ".final.mem", final_lines(store))
+        if name in WITH_COMMITS:
+            size += write(folder, name + ".commits.mem", commit_lines(table, beats))
         total += size
         summary = ", ".join("%s %d" % (status, sum(o.status == status for o in outcomes))
                             for status in (COMMITTED, ABANDONED, DROPPED))

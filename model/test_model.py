@@ -365,6 +365,14 @@ def test_register_reset_values():
 
 # Committed vectors
 
+def test_slot_reuse_case_writes_each_freed_slot():
+    import gen_cases
+    stations, beats, _ = gen_cases.case_slot_reuse()
+    outcomes, store = model.run_stream(stations, beats)
+    assert [outcome.slot for outcome in outcomes] == [*range(12), 3, 7, None, 3, 9, 1]
+    assert (store.slot[1], store.slot[3], store.slot[7], store.slot[9]) == (1, 11, 7, 3)
+
+
 def test_committed_cases_match_the_generator(tmp_path):
     root = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
     subprocess.run([sys.executable, os.path.join(root, "model", "gen_cases.py"), "--out",

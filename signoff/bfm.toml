@@ -16,6 +16,19 @@ name = "fakeram_256x64"
 name = "fakeregfile_128x64"
 model = ["tb/models/fakeregfile_128x64.v"]
 
+# The SRAM clock gate checker is bound into the store and the report buffer. The design's
+# own bench may not bind into the design, so the checker runs with a second build of the
+# same bench and its twelve runs, and with the slot reuse bench.
+[[extra_bench]]
+top = "bfm_tb"
+files = ["tb/bfm_tb.sv", "tb/bfm_gate_check.sv"]
+plusargs = ["+test=workload", "+test=mixed", "+test=same_station", "+test=fill_truncate", "+test=malformed", "+test=precoder", "+test=sequencer", "+test=registers", "+test=reset_core", "+test=reset_reg", "+test=lifetime", "+test=random"]
+
+[[extra_bench]]
+top = "bfm_reuse_tb"
+files = ["tb/bfm_reuse_tb.sv", "tb/bfm_gate_check.sv"]
+plusargs = ["+case=slot_reuse"]
+
 # Modes
 [[mode]]
 name = "func"
