@@ -53,6 +53,21 @@ signoff: gds
 	$(MAKE) views
 	$(SIGNOFF) run $(CONFIG) -j 8 $(SIGNOFF_ARGS)
 
-# The routed layout picture committed under runs/ (written by flow/route_image.py)
-picture: $(FLOW_DIR)/final.gds
-	$(KLAYOUT_PYTHON) flow/route_image.py $< runs/layout_routed.png
+# The routed layout picture committed under runs/, with the macros and units drawn over the
+# wiring. It is kept under 300 kB, since the README shows it.
+PICTURE_GDS ?= $(FLOW_DIR)/final.gds
+PICTURE_ODB ?= $(FLOW_DIR)/final.odb
+PICTURE_DIR := $(BUILD)/picture
+PICTURE_MAX_BYTES ?= 300000
+
+picture: $(PICTURE_GDS) $(PICTURE_ODB) flow/route_floorplan.tcl flow/route_image.py
+	@mkdir -p $(PICTURE_DIR)
+	PICTURE_ODB=$(PICTURE_ODB) PICTURE_FLOORPLAN=$(PICTURE_DIR)/floorplan.txt \
+	    openroad -no_init -no_splash -exit flow/route_floorplan.tcl
+	$(KLAYOUT_PYTHON) flow/route_image.py $(PICTURE_GDS) $(PICTURE_DIR)/floorplan.txt $(PICTURE_DIR)/layout_routed.png
+	@size=$$(stat -c %s $(PICTURE_DIR)/layout_routed.png); \
+	if [ $$size -ge $(PICTURE_MAX_BYTES) ]; then \
+	    echo "picture: ERROR the picture has $$size bytes, more than $(PICTURE_MAX_BYTES)"; exit 1; \
+	fi; \
+	echo "picture: $$size bytes"
+	cp $(PICTURE_DIR)/layout_routed.png runs/layout_routed.png

@@ -15,47 +15,118 @@ Hand-off views
 
 You build the views with ``make views`` once the flow has written its final database. The
 command writes every view to ``build/views`` from that database and reads each one back in a
-fresh OpenROAD session. Nothing in ``build/views`` is committed, so you take the views from a
-build of a known commit, which ``MANIFEST.txt`` names.
+fresh session. Nothing in ``build/views`` is committed, so you take the views from a build of
+a known commit, which ``MANIFEST.txt`` names.
 
-==================== ===========================================================================
-File                 Contents
-==================== ===========================================================================
-``bfm.gds``          the filled, routed layout, a copy of the flow's final GDS
-``bfm.lef``          abstract: outline, signal pins, M9 supply pins and obstructions
-``bfm_SS.lib``       timing model of the functional mode at SS (0.63 V, 100 C)
-``bfm_FF.lib``       timing model of the functional mode at FF (0.77 V, 0 C)
-``bfm.v``            routed netlist without supply pins, fill or tap cells
-``bfm_pg.v``         the same netlist with supply pins
-``bfm.spef``         parasitics of the routed layout, for every corner
-``bfm_func.sdc``     constraints of the functional mode at the block's boundary
-``bfm_shift.sdc``    constraints of the scan shift mode at the block's boundary
-``MANIFEST.txt``     each file, the stage and commit that wrote it, and the figures that are estimates
-``readback_*.txt``   the read-back of the netlists, the constraints, the abstract and each model
-==================== ===========================================================================
+========================== ==================================================================
+File                       Contents
+========================== ==================================================================
+``bfm.gds``                the filled, routed layout, a copy of the flow's final GDS
+``bfm.lef``                abstract: outline, signal pins, M9 supply pins and obstructions
+``bfm.v``                  routed netlist without supply pins, fill or tap cells
+``bfm_pg.v``               the same netlist with supply pins
+``bfm.spef``               parasitics of the routed layout, for every corner
+``bfm_SS.lib``             timing model of the functional mode at SS (0.63 V, 100 C)
+``bfm_TT.lib``             timing model of the functional mode at TT (0.70 V, 25 C)
+``bfm_FF.lib``             timing model of the functional mode at FF (0.77 V, 0 C)
+``bfm_func_SS.sdc``        constraints of the functional mode at the block's boundary, at SS
+``bfm_func_TT.sdc``        the same at TT
+``bfm_func_FF.sdc``        the same at FF
+``bfm_shift_SS.sdc``       constraints of the scan shift mode at the block's boundary, at SS
+``bfm_shift_TT.sdc``       the same at TT
+``bfm_shift_FF.sdc``       the same at FF
+``MANIFEST.txt``           each file, the stage and commit that wrote it, the mean clock
+                           arrivals in the constraints and the figures that are estimates
+``readback_*.txt``         the read-back of the netlists, each constraints file, the abstract
+                           and each model
+========================== ==================================================================
 
 Each timing model is written in an OpenROAD session that holds only its own corner's
-libraries. With both corners loaded, the fast model would take the slow corner's
-clock-to-output and hide hold misses at the top. The models are written from the boundary
-constraints, which set no driving cell, so every arc starts at the port with a sharp edge and
-your own driver and wire are timed at the top. The models leave out the on-chip derates and
-give the late clock-to-output only. Check hold at the block's outputs in a flat run with
-``bfm.v`` and ``bfm.spef``. No typical-corner model is written.
+libraries. With two corners loaded, the fast model would take the slow corner's
+clock-to-output and hide hold misses at the top. Each model is written from the functional
+mode's boundary constraints at its corner, which set no driving cell, so every arc starts at
+the port with a sharp edge and your own driver and wire are timed at the top. The models leave
+out the on-chip derates and give the late clock-to-output only. Check hold at the block's
+outputs in a flat run with ``bfm.v`` and ``bfm.spef``.
 
 The kit's extraction rules hold one model, so ``bfm.spef`` serves the SS, TT and FF corners
 alike. There is no separate maximum or minimum RC.
+
+Boundary constraints
+--------------------
 
 The boundary constraints are the block's constraints in each mode without the port drivers
 and loads of its test environment, which stay in the files as comments. They keep the clocks,
 the port budgets, the case analysis of the mode and the exceptions for the resets and the
 register crossing. Those exceptions name pins inside the block, so in a flat run you give them
-the path of each copy. The files source the sign-off tool's SDC helper, which places each
-port budget at the mean clock arrival of the block's registers.
+the path of each copy. The clocks are propagated.
 
-The read-back reports list, for each port group, the worst setup, hold and clock-to-output
-arc of each model against the budgets below, and compare the models' clock tree arcs with
-the arrivals measured on the database. A view that cannot be read back, or a model that leaves
-a port group short of its budget, stops ``make views``.
+Each port budget counts from the mean clock arrival at the block's registers (section Port
+timing). That arrival differs by corner and by mode, so you get one file for each mode and
+corner, and each file gives the arrival of both clocks as a number near its top, with the
+database and the corner it was measured on. You read the file that matches your mode and
+corner, as you take the Liberty of that corner. One file for every corner would be wrong by
+the spread of the arrival: the SS figure at FF would move the hold requirement on every input
+by about 80 ps, more than the inputs' hold margin at FF.
+
+``make views`` measures the arrivals with the sign-off tool's SDC helper on the final database,
+with ``bfm.spef``, the constraints' derates and no port driver. On the release 1.0 database
+(the closure run's) they are:
+
+====== ====== ============ ============
+Mode   Corner clk_core     clk_reg
+====== ====== ============ ============
+func   SS     249.9 ps     66.5 ps
+func   TT     197.0 ps     53.1 ps
+func   FF     169.8 ps     46.5 ps
+shift  SS     258.4 ps     66.5 ps
+shift  TT     205.0 ps     53.1 ps
+shift  FF     177.9 ps     46.5 ps
+====== ====== ============ ============
+
+The sign-off reads the constraints under ``constraints/`` instead. They take the arrival from
+the sign-off tool's SDC helper, which counts each budget from the register nearest the mean,
+with that register's derated late arrival for the maximum delays and its early arrival for
+the minimum delays. The boundary files give the mean itself. Timed both ways on the release
+1.0 database in the functional mode with no port driver, the boundary files give the input
+paths up to 19 ps more setup and hold slack at SS (up to 12 ps at FF) and the output setup
+paths as much less. The worst input hold slack at FF is +15.6 ps with the boundary file and
++5.4 ps the sign-off's way.
+
+Note that the shift mode files leave part of the scan shift untimed. With ``scan_en`` held at 1
+by case analysis, OpenSTA passes only the falling edge of ``clk_core`` through the four clock
+gates (both engines, the extractor and the change monitor), and no path starts at a gated
+register. On the release 1.0 database 4,106 endpoints have no timing check in that mode, among
+them 3,978 scan inputs and the ``scan_out`` pins of chains 0, 1, 4 and 5 (counted in
+``readback_bfm_shift_*.txt``). The
+block's own shift mode constraints leave the same endpoints unchecked in an OpenROAD session on
+that database at SS. The sign-off's own timing, by its documentation, times registers behind a
+gate whose test enable is held at 1, so those paths are checked in the block's sign-off. In
+your own shift mode run, time them with ``scan_en`` left free rather than held at 1.
+
+Each constraints file reads in a plain OpenSTA session (``sta``) with ``bfm.v``, ``bfm.spef``,
+the kit's Liberty of that corner and the SRAM macros' Liberty, and sources no other file. For
+example, at SS in the functional mode::
+
+    read_liberty ...   ;# the kit's cells at SS and the two SRAM macros
+    read_verilog bfm.v
+    link_design bfm
+    read_spef bfm.spef
+    read_sdc bfm_func_SS.sdc
+
+Read-back
+---------
+
+Every view is read back in a fresh session. The netlists and the abstract are read in OpenROAD
+against the database's instance, port and pin counts. Each constraints file is read in a plain
+``sta`` session as above. The read-back refuses a file that sources another file or names the
+sign-off tool's install path, a name that matches nothing, an ideal clock, a mean arrival that
+differs from the one measured on the database and an unconstrained endpoint in the functional
+mode, and it reports the worst setup and hold slack of the port paths. The read-back of each timing model lists,
+for each port group, the worst setup, hold and clock-to-output arc against the budgets below,
+and compares the model's clock tree arcs with the arrivals measured on the database. A view
+that cannot be read back, a port path with negative slack, or a model that leaves a port group
+short of its budget, stops ``make views``.
 
 Outline and pins
 ================
@@ -141,9 +212,9 @@ FF     228.8 ps        65.4 ps    169.8 ps
 ====== =============== ========== =============
 
 These are the closure run's figures: insertion and skew from the clock tree report in
-``make signoff``, the mean arrival from the views' read-back (``readback_SS.txt`` and
-``readback_FF.txt``), over 7,167 ``clk_core`` sinks with the 11 SRAM clock pins. The
-``clk_reg`` tree has a mean arrival of 66.5 ps at SS and 46.5 ps at FF.
+``make signoff``, over 7,167 ``clk_core`` sinks with the 11 SRAM clock pins, and the mean
+arrival of the functional mode from ``make views`` on the same database. The mean arrival of
+both clocks at every corner and in both modes is given in section Boundary constraints.
 
 The second pass had measured 311.0 ps and 56.1 ps at SS, and 218.4 ps and 52.6 ps at FF
 (run record Clock insertion delay at SS, section On the routed layout).

@@ -7,10 +7,13 @@ VIEWS_GDS ?= $(FLOW_DIR)/final.gds
 VIEWS_STAGE ?= final
 VIEWS_RULES := $(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
 VIEWS_RUN = VIEWS_DIR=$(VIEWS_DIR) VIEWS_ODB=$(VIEWS_ODB) $(OPENROAD) -no_init -no_splash -exit
+STA ?= sta
 
-VIEW_FILES := bfm.gds bfm.lef bfm.v bfm_pg.v bfm.spef bfm_func.sdc bfm_shift.sdc bfm_SS.lib bfm_FF.lib
-VIEW_READBACKS := readback_bfm.txt readback_bfm_pg.txt readback_bfm_func.txt readback_bfm_shift.txt \
-    readback_SS.txt readback_FF.txt
+VIEW_CORNERS := SS TT FF
+VIEW_SDCS := $(foreach mode,func shift,$(VIEW_CORNERS:%=bfm_$(mode)_%.sdc))
+VIEW_FILES := bfm.gds bfm.lef bfm.v bfm_pg.v bfm.spef $(VIEW_SDCS) $(VIEW_CORNERS:%=bfm_%.lib)
+VIEW_READBACKS := readback_bfm.txt readback_bfm_pg.txt $(VIEW_SDCS:%.sdc=readback_%.txt) \
+    $(VIEW_CORNERS:%=readback_%.txt)
 
 .PHONY: views views-clean
 
@@ -76,9 +79,10 @@ $(VIEWS_DIR)/bfm.spef: $(VIEWS_SPEF) $(VIEWS_ODB) $(VIEWS_RULES)
 	mv $@.tmp $@
 	$(call record_view,bfm.spef,a copy of $<; stage $(VIEWS_STAGE))
 
-# Boundary constraints: each mode without the drivers and loads of the block's test environment
-$(VIEWS_DIR)/bfm_func.sdc $(VIEWS_DIR)/bfm_shift.sdc: $(VIEWS_DIR)/bfm_%.sdc: constraints/%.sdc
-	@echo "views: $* mode constraints"
+# Each mode without the drivers and loads of the block's test environment, still on the
+# sign-off's helper, for the measurement of the mean clock arrival
+$(VIEWS_DIR)/measure/%.sdc: constraints/%.sdc
+	@echo "views: $* mode constraints without the test environment"
 	@mkdir -p $(@D)
 	awk '/^(set_driving_cell|set_load) / { if (!noted++) print "# The block was closed against this test environment. At the boundary the SoC\047s own drivers and loads apply."; print "# " $$0; next } { print }' $< > $@.tmp
 	@if grep -nE '^\s*(set_driving_cell|set_load|set_input_transition)\b' $@.tmp; then \
@@ -86,15 +90,34 @@ $(VIEWS_DIR)/bfm_func.sdc $(VIEWS_DIR)/bfm_shift.sdc: $(VIEWS_DIR)/bfm_%.sdc: co
 	fi
 	grep -q '^create_clock ' $@.tmp
 	mv $@.tmp $@
-	$(call record_view,bfm_$*.sdc,views from $<)
 
-# Timing models, one corner to a session: with both loaded, the fast model would take the
+# Boundary constraints, one file for each mode and corner, with the mean clock arrival as a
+# number so that they read without the sign-off's helper
+define boundary_sdc
+	@echo "views: $(1) mode constraints at $(2)"
+	rm -f $(VIEWS_DIR)/bfm_$(1)_$(2).sdc $(VIEWS_DIR)/arrival_$(1)_$(2).txt
+	VIEW_STEP=constraints VIEW_MODE=$(1) VIEW_CORNER=$(2) VIEWS_SPEF=$(VIEWS_DIR)/bfm.spef \
+	    SDC_FILE=$(VIEWS_DIR)/measure/$(1).sdc \
+	    VIEWS_SOURCE="$(VIEWS_ODB) (stage $(VIEWS_STAGE), sha256 $$(sha256sum $(VIEWS_ODB) | cut -c1-12))" \
+	    $(VIEWS_RUN) flow/views.tcl 2>&1 | tee $(VIEWS_DIR)/constraints_$(1)_$(2).log; exit $${PIPESTATUS[0]}
+	$(call record_view,bfm_$(1)_$(2).sdc,views from constraints/$(1).sdc with the mean clock arrival at $(2) on $(VIEWS_ODB); stage $(VIEWS_STAGE))
+endef
+
+BOUNDARY_INPUTS := $(VIEWS_ODB) $(VIEWS_DIR)/bfm.spef flow/views.tcl $(FLOW_COMMON) $(FLOW_LIBS)/.done
+
+$(VIEWS_DIR)/bfm_func_%.sdc: $(VIEWS_DIR)/measure/func.sdc $(BOUNDARY_INPUTS)
+	$(call boundary_sdc,func,$*)
+
+$(VIEWS_DIR)/bfm_shift_%.sdc: $(VIEWS_DIR)/measure/shift.sdc $(BOUNDARY_INPUTS)
+	$(call boundary_sdc,shift,$*)
+
+# Timing models, one corner to a session: with two loaded, the fast model would take the
 # slow corner's clock-to-output and hide hold misses at the top
-$(VIEWS_DIR)/bfm_SS.lib $(VIEWS_DIR)/bfm_FF.lib: $(VIEWS_DIR)/bfm_%.lib: $(VIEWS_ODB) $(VIEWS_DIR)/bfm.spef \
-        $(VIEWS_DIR)/bfm_func.sdc flow/views.tcl $(FLOW_COMMON) $(FLOW_LIBS)/.done
+$(VIEWS_DIR)/bfm_SS.lib $(VIEWS_DIR)/bfm_TT.lib $(VIEWS_DIR)/bfm_FF.lib: $(VIEWS_DIR)/bfm_%.lib: $(VIEWS_ODB) $(VIEWS_DIR)/bfm.spef \
+        $(VIEWS_DIR)/bfm_func_%.sdc flow/views.tcl $(FLOW_COMMON) $(FLOW_LIBS)/.done
 	@echo "views: $* timing model"
 	rm -f $@ $(VIEWS_DIR)/timing_$*.txt
-	VIEW_STEP=$* VIEWS_SPEF=$(VIEWS_DIR)/bfm.spef SDC_FILE=$(VIEWS_DIR)/bfm_func.sdc \
+	VIEW_STEP=model VIEW_CORNER=$* VIEWS_SPEF=$(VIEWS_DIR)/bfm.spef SDC_FILE=$(VIEWS_DIR)/bfm_func_$*.sdc \
 	    $(VIEWS_RUN) flow/views.tcl 2>&1 | tee $(VIEWS_DIR)/timing_$*.log; exit $${PIPESTATUS[0]}
 	$(call record_view,bfm_$*.lib,views from $(VIEWS_ODB) and bfm.spef at $*; stage $(VIEWS_STAGE))
 
@@ -104,12 +127,14 @@ $(VIEWS_DIR)/readback_bfm.txt $(VIEWS_DIR)/readback_bfm_pg.txt: $(VIEWS_DIR)/rea
 	READBACK=$*.v $(VIEWS_RUN) scripts/views_readback.tcl 2>&1 | tee $(VIEWS_DIR)/readback_$*.log; exit $${PIPESTATUS[0]}
 	$(call record_view,readback_$*.txt,read-back of $*.v)
 
-$(VIEWS_DIR)/readback_bfm_func.txt $(VIEWS_DIR)/readback_bfm_shift.txt: $(VIEWS_DIR)/readback_%.txt: $(VIEWS_DIR)/%.sdc \
-        $(VIEWS_DIR)/bfm.v $(VIEWS_DIR)/abstract.txt scripts/views_readback.tcl $(FLOW_LIBS)/.done
-	READBACK=$*.sdc $(VIEWS_RUN) scripts/views_readback.tcl 2>&1 | tee $(VIEWS_DIR)/readback_$*.log; exit $${PIPESTATUS[0]}
-	$(call record_view,readback_$*.txt,read-back of $*.sdc onto bfm.v)
+# The boundary constraints read back in a plain timing session, with the hand-off files alone
+$(addprefix $(VIEWS_DIR)/,$(VIEW_SDCS:%.sdc=readback_%.txt)): $(VIEWS_DIR)/readback_%.txt: $(VIEWS_DIR)/%.sdc \
+        $(VIEWS_DIR)/bfm.v $(VIEWS_DIR)/bfm.spef $(VIEWS_DIR)/abstract.txt scripts/views_readback.tcl $(FLOW_LIBS)/.done
+	READBACK=$*.sdc VIEWS_DIR=$(VIEWS_DIR) $(STA) -no_init -no_splash -exit scripts/views_readback.tcl 2>&1 \
+	    | tee $(VIEWS_DIR)/readback_$*.log; exit $${PIPESTATUS[0]}
+	$(call record_view,readback_$*.txt,read-back of $*.sdc onto bfm.v and bfm.spef in sta)
 
-$(VIEWS_DIR)/readback_SS.txt $(VIEWS_DIR)/readback_FF.txt: $(VIEWS_DIR)/readback_%.txt: $(VIEWS_DIR)/bfm_%.lib \
+$(VIEWS_DIR)/readback_SS.txt $(VIEWS_DIR)/readback_TT.txt $(VIEWS_DIR)/readback_FF.txt: $(VIEWS_DIR)/readback_%.txt: $(VIEWS_DIR)/bfm_%.lib \
         $(VIEWS_DIR)/bfm.lef $(VIEWS_DIR)/abstract.txt constraints/func.sdc scripts/views_readback.tcl
 	READBACK=$* $(VIEWS_RUN) scripts/views_readback.tcl 2>&1 | tee $(VIEWS_DIR)/readback_$*.log; exit $${PIPESTATUS[0]}
 	$(call record_view,readback_$*.txt,read-back of bfm.lef and bfm_$*.lib against the port budgets)
@@ -127,15 +152,28 @@ $(VIEWS_DIR)/MANIFEST.txt: $(addprefix $(VIEWS_DIR)/,$(VIEW_FILES) $(VIEW_READBA
 	echo; \
 	for file in $(VIEW_FILES) $(VIEW_READBACKS); do \
 	    IFS='|' read -r name source commit tree < $(VIEWS_DIR)/record/$$file || exit 1; \
-	    printf '%-20s %s\n%-20s commit %s, %s\n' "$$name" "$$source" "" "$$commit" "$$tree"; \
+	    printf '%-26s %s\n%-26s commit %s, %s\n' "$$name" "$$source" "" "$$commit" "$$tree"; \
 	done; \
 	echo; \
 	echo "Parasitics: the kit's extraction rules hold one model, so bfm.spef serves the SS, TT and FF"; \
 	echo "corners alike. There is no separate maximum or minimum RC."; \
 	echo; \
-	echo "Timing models: bfm_SS.lib and bfm_FF.lib are the functional mode at one corner each, written"; \
-	echo "from bfm_func.sdc with no port driver, so every arc starts at the port with a sharp edge. They"; \
-	echo "leave out the on-chip derates and give the late clock-to-output only."; \
+	echo "Constraints: bfm_MODE_CORNER.sdc holds one mode at one corner. The port budgets count from the"; \
+	echo "mean clock arrival at the registers, measured at that corner and written as a number, so each"; \
+	echo "file reads in a plain sta session with the other hand-off files and the kit's Liberty alone."; \
+	echo "Mean clock arrival (ps):"; \
+	for mode in func shift; do \
+	    for corner in $(VIEW_CORNERS); do \
+	        awk -v mode=$$mode -v corner=$$corner '$$1 == "clock" { line = line sprintf("  %s %6.1f", $$2, $$4) } \
+	            END { printf "  %-6s %-3s%s\n", mode, corner, line }' \
+	            $(VIEWS_DIR)/arrival_$${mode}_$$corner.txt || exit 1; \
+	    done; \
+	done; \
+	echo; \
+	echo "Timing models: bfm_SS.lib, bfm_TT.lib and bfm_FF.lib are the functional mode at one corner"; \
+	echo "each, written from that corner's bfm_func_CORNER.sdc with no port driver, so every arc starts at"; \
+	echo "the port with a sharp edge. They leave out the on-chip derates and give the late clock-to-output"; \
+	echo "only."; \
 	echo; \
 	echo "GDS: the SRAM macros are empty cells, since the kit has no layout for them."; \
 	echo; \
@@ -143,7 +181,7 @@ $(VIEWS_DIR)/MANIFEST.txt: $(addprefix $(VIEWS_DIR)/,$(VIEW_FILES) $(VIEW_READBA
 	echo "fixed read time and a fixed setup and hold, with one view for every corner. The port arcs below"; \
 	echo "have their worst path start or end at an SRAM pin, so their figures in the timing models and"; \
 	echo "in the read-back reports are estimates:"; \
-	for corner in SS FF; do \
+	for corner in $(VIEW_CORNERS); do \
 	    awk -v corner=$$corner '$$1 == "estimate" { print "  bfm_" corner ".lib  " $$2 " " $$3 " (" $$4 ")"; found = 1 } \
 	        END { if (!found) print "  bfm_" corner ".lib  none" }' $(VIEWS_DIR)/timing_$$corner.txt || exit 1; \
 	done; \

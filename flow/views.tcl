@@ -10,8 +10,8 @@ foreach name {VIEW_STEP VIEWS_ODB VIEWS_DIR} {
 set step $::env(VIEW_STEP)
 set odb $::env(VIEWS_ODB)
 set out $::env(VIEWS_DIR)
-if {$step ni {abstract SS FF}} {
-    stop "VIEW_STEP must be abstract, SS or FF, not $step"
+if {$step ni {abstract constraints model}} {
+    stop "VIEW_STEP must be abstract, constraints or model, not $step"
 }
 if {![file readable $odb]} {
     stop "missing $odb"
@@ -233,8 +233,11 @@ if {$step eq "abstract"} {
     exit
 }
 
-# One corner's timing model
-set corner $step
+# One corner's boundary constraints or timing model
+set corner $::env(VIEW_CORNER)
+if {$corner ni {SS TT FF}} {
+    stop "VIEW_CORNER must be SS, TT or FF, not $corner"
+}
 set spef $::env(VIEWS_SPEF)
 set sdc $::env(SDC_FILE)
 foreach file [list $spef $sdc] {
@@ -247,6 +250,78 @@ foreach file [list $spef $sdc] {
 # would be counted into every arc.
 if {[regexp -line {^\s*set_driving_cell} [read_text $sdc]]} {
     stop "$sdc sets a driving cell"
+}
+
+# Rewrite the constraints for a plain timing session: each delay at its budget from the mean
+# clock arrival, which is filled in once measured
+if {$step eq "constraints"} {
+    set mode $::env(VIEW_MODE)
+    set source $::env(VIEWS_SOURCE)
+    set conditions {SS "SS (0.63 V, 100 C)" TT "TT (0.70 V, 25 C)" FF "FF (0.77 V, 0 C)"}
+    set text [read_text $sdc]
+    set references [dict create]
+    foreach {- variable clock} [regexp -all -inline -line {^set (\w+) \[at_mean_arrival (\w+)\]\s*$} $text] {
+        dict set references $variable $clock
+    }
+    if {[lsort [dict values $references]] ne {clk_core clk_reg}} {
+        stop "$sdc takes the mean arrival of [dict values $references], not of clk_core and clk_reg"
+    }
+    set source_lines [split [string trimright $text \n] \n]
+    set lines {}
+    foreach line $source_lines next [lrange $source_lines 1 end] {
+        if {[regexp {^\s*source\s+(\S+)} $line -> file]} {
+            if {$file ne "/opt/signoff/sdc.tcl"} {
+                stop "$sdc sources $file"
+            }
+            lappend lines \
+                "# Mean clock arrival at the registers at [dict get $conditions $corner], from which every port budget" \
+                "# counts, measured on $source" \
+                "# with bfm.spef, the derates below and no port driver. Each corner has its own file."
+            dict for {variable clock} $references {
+                lappend lines "set ${variable}_mean <$variable>"
+            }
+            continue
+        }
+        if {[regexp {^set \w+ \[at_mean_arrival} $line]} {
+            continue
+        }
+        if {[regexp {^(set_input_delay|set_output_delay) \{\*\}\$(\w+) -(max|min) (\S+) (.+)$} $line -> command variable side budget objects]} {
+            if {![dict exists $references $variable] || ![string is double -strict $budget]} {
+                stop "cannot place this delay at its mean arrival: $line"
+            }
+            set mean "\$${variable}_mean"
+            if {$command eq "set_input_delay" && $budget == 0} {
+                set value $mean
+            } elseif {$command eq "set_input_delay"} {
+                set value "\[expr {$mean + $budget}\]"
+            } elseif {$budget == 0} {
+                set value "\[expr {-$mean}\]"
+            } else {
+                set value "\[expr {$budget - $mean}\]"
+            }
+            lappend lines "$command -clock [dict get $references $variable] -$side $value $objects"
+            continue
+        }
+        lappend lines $line
+
+        # Propagate the clocks, since the budgets count from the built tree
+        if {[regexp {^create_clock } $line] && ![regexp {^create_clock } $next]} {
+            lappend lines "set_propagated_clock \[all_clocks\]"
+        }
+    }
+    set boundary [join $lines \n]\n
+
+    # Refuse what a plain timing session cannot read
+    foreach pattern {{(?n)^\s*source\M} /opt/signoff at_mean_arrival mean_clock_arrival} {
+        if {[regexp $pattern $boundary]} {
+            stop "the $mode constraints at $corner still match '$pattern'"
+        }
+    }
+    dict for {variable clock} $references {
+        if {[regexp "\\\$$variable\\M" $boundary]} {
+            stop "the $mode constraints at $corner still use \$$variable"
+        }
+    }
 }
 
 # Load this corner alone
@@ -296,6 +371,26 @@ set ::clock_tree_built 1
 read_constraints
 set_propagated_clock [all_clocks]
 
+if {$step eq "constraints"} {
+    if {[info commands mean_clock_arrival] eq ""} {
+        stop "$sdc does not load the sign-off's SDC helper, so there is no mean arrival to measure"
+    }
+
+    # Measure each clock's mean arrival as the sign-off's helper takes it
+    set record ""
+    foreach variable [dict keys $references] {
+        set clock [dict get $references $variable]
+        set mean [format %.1f [mean_clock_arrival $clock]]
+        set boundary [string map [list "<$variable>" $mean] $boundary]
+        append record "clock $clock mean $mean\n"
+    }
+    puts -nonewline $record
+    write_text $out/arrival_${mode}_$corner.txt $record
+    write_text $out/bfm_${mode}_$corner.sdc $boundary
+    puts "views: wrote $out/bfm_${mode}_$corner.sdc"
+    exit
+}
+
 # Collect registers and macro clock pins
 proc clock_sinks {clock} {
     set pins [all_registers -clock $clock -edge_triggered -clock_pins]
@@ -332,13 +427,21 @@ proc clock_spread {pins} {
     return [list $earliest $latest $early]
 }
 
+# Take the mean arrivals from the boundary constraints' measurement
+set means [dict create]
+foreach line [split [read_text $out/arrival_func_$corner.txt] \n] {
+    if {[lindex $line 0] eq "clock"} {
+        dict set means [lindex $line 1] [lindex $line 3]
+    }
+}
+
 # Measure the clock arrivals with derates
 set record ""
 set sinks [dict create]
 foreach clock {clk_core clk_reg} {
     dict set sinks $clock [clock_sinks $clock]
     lassign [clock_spread [dict get $sinks $clock]] earliest latest
-    set mean [mean_clock_arrival $clock]
+    set mean [dict get $means $clock]
     append record [format "clock %s mean %.1f earliest %.1f latest %.1f sinks %d\n" \
         $clock $mean $earliest $latest [llength [dict get $sinks $clock]]]
 }

@@ -65,7 +65,8 @@ Sign-off run 1 is ``signoff run signoff/bfm.toml -j 8 --record`` on back end 3's
 (shift mode, FF), and its DRC column gives the routing check's six markers and the deck's 85
 M7.W.2 markers. ``runs/signoff.csv`` holds that run's main figures; it is written by the
 sign-off command's ``--record`` and not edited by hand. ``runs/layout_routed.png`` is drawn
-from that layout's GDS by ``make picture`` (flow/route_image.py).
+from the closure run's final GDS and database (release 1.0) by ``make picture``
+(flow/route_image.py).
 
 ECO trial 2 is ``flow/route_spef.tcl`` and then ``flow/eco.tcl`` on back end 3's routed database, filled on a
 copy; its slack figures are the flow's own extraction, and ``signoff run --only

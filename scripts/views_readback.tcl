@@ -105,27 +105,48 @@ if {$what in {bfm.v bfm_pg.v}} {
     finish readback_[file rootname $what].txt
 }
 
-# Read a mode's boundary constraints onto the netlist and refuse a name that matches nothing
-if {$what in {bfm_func.sdc bfm_shift.sdc}} {
+# Read a mode's boundary constraints in a plain sta session, with the hand-off netlist and
+# parasitics and the kit's Liberty alone, as the SoC team reads them
+if {[regexp {^bfm_(func|shift)_(SS|TT|FF)\.sdc$} $what -> mode corner]} {
     set constraints $out/$what
-    read_text $constraints
-    read_text $out/bfm.v
-    note "Read-back of $what"
-    read_lef $tech_lef
-    foreach lef [concat [cell_lefs $place_vts] $macro_lefs] {
-        read_lef $lef
+    set text [read_text $constraints]
+    note "Read-back of $what in sta"
+
+    # Refuse a file sourced or a path into the sign-off tool
+    if {[string match */opt/signoff* $text]} {
+        fail "$what names /opt/signoff"
     }
-    source $platform/liberty_suppressions.tcl
-    foreach lib [concat [cell_libs SS $place_vts] $macro_libs] {
+    foreach line [split $text \n] {
+        if {![regexp {^\s*#} $line] && [regexp {(?:^|[;\[\{])\s*source\s} $line]} {
+            fail "$what sources a file: [string trim $line]"
+        }
+    }
+
+    # Link the netlist with this corner's Liberty and read its parasitics
+    read_text $out/bfm.v
+    read_text $out/bfm.spef
+    suppress_msg 1212
+    foreach lib [concat [cell_libs $corner $place_vts] $macro_libs] {
         read_liberty $lib
     }
     read_verilog $out/bfm.v
     link_design $design
+    read_spef $out/bfm.spef
 
-    utl::teeStringBegin
-    read_sdc $constraints
-    set log [utl::teeStringEnd]
-    set missing [regexp -all -line {^\[?WARNING STA-\d+\]? .*not found} $log]
+    # Read the constraints with source refused, which catches a file read some other way
+    rename ::source ::readback_source
+    proc ::source {args} {
+        error "sources [lindex $args end]"
+    }
+    sta::redirect_string_begin
+    set status [catch {read_sdc $constraints} message]
+    set log [sta::redirect_string_end]
+    rename ::source {}
+    rename ::readback_source ::source
+    if {$status} {
+        fail "$what does not read: $message"
+    }
+    set missing [regexp -all -line {^\[?(?:WARNING|Warning) (?:STA-)?\d+\]?:? .*not found} $log]
     if {$missing} {
         fail "$missing names in $what match nothing"
     }
@@ -135,14 +156,102 @@ if {$what in {bfm_func.sdc bfm_shift.sdc}} {
         if {$clock eq ""} {
             fail "$what creates no clock $name"
         }
+        if {![get_property $clock is_propagated]} {
+            fail "$what leaves $name ideal"
+        }
         lappend clocks [format "%s %.1f ps" $name [get_property $clock period]]
     }
-    note "$what: read onto bfm.v with every name matched, clocks [join $clocks {, }]"
+    note "$what: read onto bfm.v and bfm.spef at $corner with every name matched and no file sourced"
+    note "$what: clocks [join $clocks {, }], propagated"
+
+    # Hold the mean arrivals in the file to the ones measured on the database
+    set measured [dict create]
+    foreach line [split [read_text $out/arrival_${mode}_$corner.txt] \n] {
+        if {[lindex $line 0] eq "clock"} {
+            dict set measured [lindex $line 1] [lindex $line 3]
+        }
+    }
+    set means {}
+    foreach {- clock variable} [regexp -all -inline -- {-clock (\w+) -(?:max|min) [^$\n]*\$(\w+_mean)} $text] {
+        if {![dict exists $measured $clock] || ![info exists ::$variable]} {
+            fail "$what counts the $clock budgets from an unknown mean \$$variable"
+        }
+        if {abs([set ::$variable] - [dict get $measured $clock]) > 0.05} {
+            fail "$what takes [set ::$variable] ps for the mean arrival of $clock, the database [dict get $measured $clock] ps"
+        }
+        dict set means $clock [set ::$variable]
+    }
+    if {[dict size $means] != [dict size $measured]} {
+        fail "$what counts budgets from the mean of [dict keys $means] only"
+    }
+    note "$what: budgets count from the mean arrival [join [lmap {clock mean} $means {format {%s %.1f ps} $clock $mean}] {, }], as measured"
+
+    # Refuse an unconstrained endpoint in the functional mode. In the shift mode, with scan_en
+    # held at 1, the timer passes only the falling clock edge through the clock gates, so no
+    # path starts at a gated register. Those endpoints are counted, not refused.
+    sta::redirect_string_begin
+    check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops -generated_clocks
+    set report [string trim [sta::redirect_string_end]]
+    if {$report ne "" && $mode eq "func"} {
+        puts $report
+        fail "check_setup is not clean"
+    }
+    set unconstrained {}
+    set other {}
+    set section ""
+    foreach line [split $report \n] {
+        if {[regexp {^\S} $line]} {
+            set section [expr {[regexp {unconstrained endpoints\.$} $line] ? "unconstrained" : "other"}]
+            if {$section eq "other"} {
+                lappend other $line
+            }
+        } elseif {$section eq "unconstrained"} {
+            lappend unconstrained [string trim $line]
+        } else {
+            lappend other $line
+        }
+    }
+    if {[llength $other]} {
+        puts $report
+        fail "check_setup is not clean"
+    }
+    if {[llength $unconstrained]} {
+        note "$what: [llength $unconstrained] endpoints have no timing check, among them [join [lrange $unconstrained 0 5] {, }]"
+    }
+
+    # Time every port path and refuse a negative slack
+    suppress_msg 1010
+    note ""
+    note [format "%-8s %-6s %9s  %s" Ports Check Slack "Worst path"]
+    set errors 0
+    foreach {direction option ports} [list inputs -from [all_inputs -no_clocks] outputs -to [all_outputs]] {
+        foreach {side check} {max setup min hold} {
+            set worst ""
+            foreach path [find_timing_paths $option $ports -path_delay $side -group_path_count 1] {
+                if {$worst eq "" || [get_property $path slack] < [get_property $worst slack]} {
+                    set worst $path
+                }
+            }
+            if {$worst eq ""} {
+                fail "no $check path through the $direction"
+            }
+            set slack [get_property $worst slack]
+            note [format "%-8s %-6s %+9.1f  %s to %s" $direction $check $slack \
+                [get_full_name [get_property $worst startpoint]] [get_full_name [get_property $worst endpoint]]]
+            if {$slack < 0} {
+                incr errors
+            }
+        }
+    }
+    note "Slack in ps on bfm.spef at $corner, with the file's uncertainty and derates and no port driver or load."
+    if {$errors} {
+        fail "$errors port checks fail"
+    }
     finish readback_[file rootname $what].txt
 }
 
-if {$what ni {SS FF}} {
-    fail "READBACK must be SS, FF, a netlist or a constraints file"
+if {$what ni {SS TT FF}} {
+    fail "READBACK must be SS, TT, FF, a netlist or a constraints file"
 }
 set corner $what
 set lib $out/bfm_$corner.lib

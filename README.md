@@ -10,9 +10,12 @@ three times in the SoC.
 
 ![Routed layout](runs/layout_routed.png)
 
-The routed layout of the closure run: wiring on M3 (green) to M7, the M9 supply straps as
-outlines, the store's nine SRAM macros in three-high columns on the east and the report
-buffer at the north. Drawn from the GDS by `make picture` (flow/route_image.py).
+The routed layout of release 1.0 (the closure run's final database): wiring on M3 to M7 in
+pale colours and the M9 supply straps in grey, with the floorplan drawn over it. The store's
+nine SRAM macros stand in three-high columns on the east, each framed and named by bank and
+slice, and the report buffer stands at the north. Each coloured outline encloses the area
+where most of a unit's named registers lie. The precoder and the register port are too small
+to outline. Drawn from the GDS and the database by `make picture` (flow/route_image.py).
 
 The block is **signed off**, and this is **release 1.0** (runs/release-1.0.rst). On the closure
 run's layout, `make signoff` ended `SIGNOFF PASS bfm: 29 passed; not applicable: frozen,
@@ -45,8 +48,8 @@ Figures on the layout are from the closure run at commit 3eb60be: `make gds` and
 | Hold | 0 ps at every corner, both modes | worst hold slack +9.8 ps at FF in both modes (into an `SI` pin of the store's data buffer), +16.4 ps in the shift mode at TT | sign-off run 2, `slack`; runs/closure-hold-slew.rst |
 | Slew, capacitance, fanout | Liberty's | no pin over at any corner in either mode; worst slew 284.7 ps at SS and 263.4 ps at FF against 320 ps | sign-off run 2, `electrical` |
 | Routing | no marker | no marker, open or short; the router ended with none | sign-off run 2, `routing`; runs/closure-routing.rst |
-| passes on the 66 of 330 windows that the deck sampled, and on another 66 drawn with `--seed 2`; 23,646 markers in 15 rules that stock blocks also break are not judged | no class beyond a stock block's | passes on the 66 of 330 windows that the deck sampled, and on another 66 drawn with `--seed 2`; 23,646 markers in 15 rules that stock blocks also break are not judged | sign-off run 2, `drc`; runs/closure-drc.rst |
-| passes: the GDS's metal and vias traced to every pin, no open or short (the kit has no device-level deck) | clean | passes: the GDS's metal and vias traced to every pin, no open or short (the kit has no device-level deck) | sign-off run 2, `lvs` |
+| DRC | no class beyond a stock block's | passes on the 66 of 330 windows that the deck sampled, and on another 66 drawn with `--seed 2`; 23,646 markers in 15 rules that stock blocks also break are not judged | sign-off run 2, `drc`; runs/closure-drc.rst |
+| LVS | clean | passes: the GDS's metal and vias traced to every pin, no open or short (the kit has no device-level deck) | sign-off run 2, `lvs` |
 | Setup and hold uncertainty | 28 ps and 10 ps | in the constraints; `sdc` passes | sign-off run 2, `sdc` |
 | Port budgets | MAC 424 ps, precoder 376 ps, register port 2.0 ns | in the constraints; `sdc` and `clocks` pass; port skew 36.8 ps against 47.1 ps at SS | sign-off run 2 |
 | Clock insertion delay and skew | 350 ps and 80 ps | 319.5 ps and 70.4 ps at SS, 228.8 ps and 65.4 ps at FF, routed and extracted, SRAM clock pins included | `scripts/clock_tree_report.tcl` in `make signoff` |
