@@ -38,6 +38,18 @@ and the shift mode's hold on the reset pins would never be seen; both were misse
 first whole sign-off run. The sign-off times each mode with its own constraints, which hold
 the test pins by case analysis.
 
+Global placement
+================
+
+``flow/gpl.tcl`` swaps every flop for its scan twin, removes the buffers that the mapper
+inserted for fan-out on its own load model (9,049 ``BUFx2``, 660 um2), and places the design
+with timing-driven net weights at a target density of 0.60. Buffers that drive or are driven
+by a port stay, because a constant output would otherwise share one tie net with the others.
+Placement repair then buffers again where the placed wires need it. Each of the placer's two
+timing iterations rebuffers the whole netlist on a copy and throws it away (about ten minutes
+each), so CI places the same netlist without them into ``build/flow/ci`` (``GPL_TIMING_DRIVEN=0``)
+and runs its scan, early and floorplan checks on that database.
+
 Port buffers
 ============
 
@@ -59,7 +71,11 @@ location:
    ``clk_core``. A flop on both clocks or on neither stops the stage.
 2. The ``clk_core`` flops are cut into seven horizontal bands of equal count, and the lowest
    band goes to the lowest ``scan_in`` port. Chain 7 holds every ``clk_reg`` flop.
-3. Each chain is ordered nearest neighbour first, starting from its ``scan_in`` port.
+3. Each chain is ordered one clock net at a time, nearest neighbour first within each net,
+   starting from its ``scan_in`` port and going on to the net with the nearest flop. Flops
+   behind different clock gates see their edges tens of picoseconds apart, and in a trial with
+   a plain nearest-neighbour order 911 of the 1,074 scan inputs that needed hold buffers sat
+   where the chain crossed from one gate's flops to another's.
 4. If the last flop is a synchronizer's first stage (an instance ending in ``meta_reg``), the
    last other flop is moved to the end, so no chain ends on a first stage.
 5. ``SI`` of each flop takes the previous flop's ``QN``. The chain starts at a buffer beside
@@ -100,18 +116,28 @@ Clock tree
 (runs/clock-insertion.rst). The clock enters at the southwest corner, and the tree builder
 adds repeaters and balancing buffers on the trunk to the register tree's root.
 
-The tree builder would put the SRAM clock pins on a tree of their own that arrives early, so
-their pins are disconnected before the tree is built. Each SRAM then gets a ``BUFx16f``
-just outside its halo beside its clock pin, fed from the same net as the leaf buffer nearest
-to that spot. It arrives
-with the registers that the leaf drives. The buffer is a size above the tree's largest
-because an SRAM clock pin (25 fF) loads as much as forty flops.
+Each SRAM clock pin sits behind a clock gate (Specification, section Test and clock gating).
+The tree builder would give the gates and the macros behind them a tree of their own, so the
+gates' clock pins are disconnected before the tree is built. A store bank's gate drives three
+macros that stand in three columns up to 50 um apart, so the stage first copies each bank's
+gate once for each of its macros; the copies share the enable and the test enable. After the
+tree is built, each gate is swapped to ``ICGx5`` in SLVT and fed from the input of one of the
+four leaf buffers nearest to its macro's clock pin, the one whose input sees the clock edge
+first. The gate stands beside that leaf buffer and drives the wire to the pin. Placed at the
+pin instead, in a trial, the gates at the top of the store columns hung on a leaf net's
+40 um stub with 380 ps of slew. The gate takes the place of release 1.0's ``BUFx16f``, which
+was fed from the nearest leaf buffer's input alone. A gate is slower than that buffer, and the
+macros' inputs need 50 ps of hold, so the macros should arrive with the early registers rather
+than the late ones.
 
 After the tree is built, the constraints are read again with ``::clock_tree_built`` set, so
 the port budgets count from the mean clock arrival at the registers. Repair then runs at the
 slow (SS) and fast (FF) corners together, with the macros' one view at both: electrical
-repair, setup repair, and hold repair with a margin of 10 ps. Detailed placement legalizes
-the new cells.
+repair, setup repair, and hold repair with a margin of 10 ps. Hold repair, here and at the
+later stages, may use the kit's delay cells (``HB1xp67`` to ``HB4xp67``), which give several
+times a ``BUFx2``'s delay for their area; electrical and setup repair keep them out. On the
+same clock tree this took the hold buffers from 1,680 to 897 and their area from 122.5 to
+91.4 um2 (trial runs of release 1.1). Detailed placement legalizes the new cells.
 
 The ``SI`` pins keep an unconditional hold check in the cell library, so the functional
 constraints also time and repair the shift paths from one flop to the next.

@@ -146,6 +146,18 @@ proc check_supplies {} {
     puts "supplies: VDD and VSS connected"
 }
 
+# Hold repair may use the kit's delay cells, which give several times a BUFx2's delay for
+# their area (1,680 hold buffers at the clock tree stage of a trial without them, 897 with).
+# Electrical and setup repair keep them out.
+proc repair_hold {margin} {
+    set delay_cells [get_lib_cells */HB*xp67_ASAP7_75t_*]
+    unset_dont_use $delay_cells
+    set_opt_config -disable_buffer_pruning true
+    repair_timing -hold -hold_margin $margin
+    set_opt_config -disable_buffer_pruning false
+    set_dont_use $delay_cells
+}
+
 proc write_stage {name} {
     write_db $::build/$name.odb
     puts "wrote $::build/$name.odb"

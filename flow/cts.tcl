@@ -38,23 +38,61 @@ proc tree_nets {port} {
     return $found
 }
 
-# Take the SRAM clock pins off the clock, so that the tree builder does not give them an
-# early tree of their own. They join the register tree once it is built.
-set sram_clocks {}
+# Take the SRAM clock gates off the clock, so that the tree builder gives neither them nor the
+# macros behind them a tree of their own. Each gate joins the register tree once it is built.
+set sram_gates {}
 foreach inst [macro_insts] {
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
         if {$net eq "NULL" || [[$iterm getMTerm] getName] ni {clk wclk rclk}} {
             continue
         }
-        if {[$net getName] ne "clk_core"} {
-            stop "[$inst getName] is clocked by [$net getName], not clk_core"
+        set gate ""
+        foreach pin [$net getITerms] {
+            if {[$pin isOutputSignal]} {
+                set gate [$pin getInst]
+            }
         }
-        dict lappend sram_clocks $inst [[$iterm getMTerm] getName]
-        $iterm disconnect
+        if {$gate eq "" || ![string match ICG* [[$gate getMaster] getName]]} {
+            stop "[$inst getName] is not clocked through a clock gate"
+        }
+        set gate_clock [[$gate findITerm CLK] getNet]
+        if {$gate_clock eq "NULL" || [$gate_clock getName] ne "clk_core"} {
+            stop "[$gate getName] is not on clk_core"
+        }
+        $net setSigType CLOCK
+        dict lappend sram_gates [$gate getName] $iterm
     }
 }
-puts "cts: [dict size $sram_clocks] SRAM macros off the clock during tree building"
+
+# A store bank's three macros stand in three columns up to 50 um apart, and one gate driving
+# all three arrived 60 to 100 ps after the latest register in a trial, so each macro gets its own
+# copy of its bank's gate. The copies share the enable and the test enable.
+set gate_pins {}
+set copies 0
+dict for {name pins} $sram_gates {
+    set gate [$block findInst $name]
+    dict set gate_pins $name [lindex $pins 0]
+    foreach iterm [lrange $pins 1 end] {
+        incr copies
+        set copy [odb::dbInst_create $block [$gate getMaster] ${name}_copy$copies]
+        $copy setLocation {*}[$gate getLocation]
+        $copy setPlacementStatus PLACED
+        foreach pin {ENA SE} {
+            [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
+        }
+        set net [odb::dbNet_create $block ${name}_copy${copies}_clock]
+        $net setSigType CLOCK
+        [$copy findITerm GCLK] connect $net
+        $iterm disconnect
+        $iterm connect $net
+        dict set gate_pins [$copy getName] $iterm
+    }
+}
+dict for {name pin} $gate_pins {
+    [[$block findInst $name] findITerm CLK] disconnect
+}
+puts "cts: [dict size $gate_pins] SRAM clock gates ($copies of them copies) off the clock during tree building"
 
 # The clock gates take the fastest flavour, since every gated register's insertion delay
 # passes through one (the latest sink sat behind an engine's gate, 355 ps at SS against the
@@ -110,9 +148,10 @@ clock_tree_synthesis -buf_list $buffers -root_buf BUFx16f_ASAP7_75t_SL \
     -sink_clustering_enable -sink_clustering_size 20 -sink_clustering_max_diameter 50 \
     -repair_clock_nets -dont_use_dummy_load
 
-# Hang each SRAM on the register tree. A buffer fed from the same net as the nearest leaf
-# buffer arrives with the registers that the leaf drives. It is a size up from the tree's
-# largest, because an SRAM clock pin loads as much as forty flops.
+# Leaf buffers of the register tree, and the arrival at each one's input
+set ::clock_tree_built 1
+read_constraints
+estimate_parasitics -placement
 set leaves {}
 foreach net [tree_nets clk_core] {
     set driver ""
@@ -124,73 +163,85 @@ foreach net [tree_nets clk_core] {
             incr registers
         }
     }
-    if {$driver ne "" && $registers} {
-        lappend leaves $driver
+    if {$driver eq "" || !$registers} {
+        continue
+    }
+    foreach iterm [$driver getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+            set arrival [get_property [get_pins [$driver getName]/[[$iterm getMTerm] getName]] arrival_max_rise]
+            lappend leaves [list $driver [$iterm getNet] $arrival]
+        }
     }
 }
 if {![llength $leaves]} {
     stop "no leaf buffer found on the clk_core tree"
 }
-set sram_buffer [$db findMaster BUFx16f_ASAP7_75t_SL]
-dict for {inst pins} $sram_clocks {
-    # The buffer stands just outside the macro's halo on the side of its clock pin, at the
-    # pin's height. Placed on the pin itself, legalisation moved one 43 um away, and its
-    # SRAM became the latest sink.
-    set pin_box [[$inst findITerm [lindex $pins 0]] getBBox]
-    set macro_box [$inst getBBox]
-    set halo_dbu [expr {round($halo * [$block getDbUnitsPerMicron])}]
-    set y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
-    if {([$pin_box xMin] + [$pin_box xMax]) / 2 - [$macro_box xMin] < [$macro_box xMax] - ([$pin_box xMin] + [$pin_box xMax]) / 2} {
-        set x [expr {[$macro_box xMin] - $halo_dbu - [$sram_buffer getWidth]}]
-    } else {
-        set x [expr {[$macro_box xMax] + $halo_dbu}]
-    }
-    set nearest ""
-    set nearest_distance inf
+
+# Hang each SRAM gate on the register tree in place of the buffer of release 1.0, fed from the
+# input of one of the four leaf buffers nearest to its macro's clock pin, the one whose input
+# sees the edge first. A gate is slower than the buffer that it replaces, and the SRAM inputs
+# need 50 ps of hold, so the macros should arrive early rather than late. The gate stands
+# beside that leaf buffer and drives the wire to the pin itself: placed at the pin, in a trial,
+# the leaf net's stub to the top of a store column had 380 ps of slew. It is the largest
+# single-row gate, because an SRAM clock pin loads as much as forty flops.
+set gate_master [$db findMaster ICGx5_ASAP7_75t_SL]
+set core [$block getCoreArea]
+dict for {name pin} $gate_pins {
+    set gate [$block findInst $name]
+    $gate swapMaster $gate_master
+    set pin_box [$pin getBBox]
+    set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+    set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+
+    set nearby {}
     foreach leaf $leaves {
-        set box [$leaf getBBox]
-        set distance [expr {abs([$box xMin] - $x) + abs([$box yMin] - $y)}]
-        if {$distance < $nearest_distance} {
-            set nearest $leaf
-            set nearest_distance $distance
-        }
+        lassign $leaf driver net arrival
+        set box [$driver getBBox]
+        lappend nearby [list [expr {abs([$box xMin] - $pin_x) + abs([$box yMin] - $pin_y)}] $driver $net $arrival]
     }
     set feed ""
-    foreach iterm [$nearest getITerms] {
-        if {[$iterm isInputSignal]} {
-            set feed [$iterm getNet]
+    set feed_arrival inf
+    foreach entry [lrange [lsort -real -index 0 $nearby] 0 3] {
+        lassign $entry distance driver net arrival
+        if {$arrival < $feed_arrival} {
+            set feed $net
+            set feed_driver $driver
+            set feed_arrival $arrival
         }
     }
-    set name [$inst getName]_clock
-    set buffer [odb::dbInst_create $block $sram_buffer ${name}_buffer]
-    set core [$block getCoreArea]
-    set x [expr {max([$core xMin], min($x, [$core xMax] - [$sram_buffer getWidth]))}]
-    set y [expr {max([$core yMin], min($y, [$core yMax] - [$sram_buffer getHeight]))}]
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
-    set net [odb::dbNet_create $block $name]
-    $net setSigType CLOCK
-    foreach iterm [$buffer getITerms] {
-        if {[$iterm isInputSignal]} {
-            $iterm connect $feed
-        } elseif {[$iterm isOutputSignal]} {
-            $iterm connect $net
-        }
-    }
-    foreach pin $pins {
-        [$inst findITerm $pin] connect $net
-    }
-    puts [format "cts: %s beside %s on %s" $name [$nearest getName] [$feed getName]]
+    set box [$feed_driver getBBox]
+    set x [expr {max([$core xMin], min([$box xMax], [$core xMax] - [$gate_master getWidth]))}]
+    set y [expr {max([$core yMin], min([$box yMin], [$core yMax] - [$gate_master getHeight]))}]
+    $gate setLocation $x $y
+    $gate setPlacementStatus PLACED
+    [$gate findITerm CLK] connect $feed
+    puts [format "cts: %s beside %s for %s on %s (%.1f ps)" $name [$feed_driver getName] \
+        [[$pin getInst] getName] [$feed getName] $feed_arrival]
 }
 global_connect
 detailed_placement
 check_placement -verbose
 
-# Port budgets now count from the built tree
-set ::clock_tree_built 1
+# Port budgets count from the built tree; reading the constraints again also times the gates
 read_constraints
 check_constraints
 estimate_parasitics -placement
+
+proc pin_arrival {iterm} {
+    return [get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] arrival_max_rise]
+}
+
+set earliest inf
+set latest -inf
+foreach pin [all_registers -clock clk_core -edge_triggered -clock_pins] {
+    set arrival [get_property $pin arrival_max_rise]
+    set earliest [expr {min($earliest, $arrival)}]
+    set latest [expr {max($latest, $arrival)}]
+}
+puts [format "cts: registers and macros arrive from %.1f to %.1f ps" $earliest $latest]
+dict for {name pin} $gate_pins {
+    puts [format "cts: %s clock arrives at %.1f ps" [[$pin getInst] getName] [pin_arrival $pin]]
+}
 puts "cts: before repair"
 report_clock_skew -digits 1
 report_corners
@@ -199,7 +250,7 @@ report_corners
 if {$repair} {
     repair_design -slew_margin $slew_margin -cap_margin $slew_margin
     repair_timing -setup -setup_margin $setup_margin -repair_tns 100
-    repair_timing -hold -hold_margin $hold_margin
+    repair_hold $hold_margin
     detailed_placement
     global_connect
     check_placement -verbose

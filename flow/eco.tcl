@@ -34,12 +34,14 @@ proc report_state {label} {
 report_state "before repair"
 
 # Pins and places of every routed net, so that the nets that the repair touches or whose
-# cells move can be found and routed again
+# cells move can be found and routed again. A swap between threshold flavours keeps every
+# pin shape, so the flavour is left out.
 proc net_signature {net} {
     set pins {}
     foreach iterm [$net getITerms] {
         set inst [$iterm getInst]
-        lappend pins "[$inst getName]/[[$iterm getMTerm] getName] [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]"
+        regsub {_ASAP7_75t_(L|R|SL)$} [[$inst getMaster] getName] {} cell
+        lappend pins "[$inst getName]/[[$iterm getMTerm] getName] $cell [$inst getLocation] [$inst getOrient]"
     }
     return [lsort $pins]
 }
@@ -65,7 +67,7 @@ repair_design -slew_margin $slew_margin -cap_margin $slew_margin
 # 142 ps once routed, and the closure run's first final extraction stood at -44.7 ps at SS.
 repair_timing -setup -setup_margin $setup_margin -skip_gate_cloning -skip_buffering -skip_pin_swap \
     -match_cell_footprint
-repair_timing -hold -hold_margin $hold_margin
+repair_hold $hold_margin
 report_state "after repair"
 
 foreach inst $fixed {

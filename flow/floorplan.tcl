@@ -31,10 +31,11 @@ foreach inst [$block getInsts] {
 
 # Size a 3:2 die for the starting utilization of the core. The die adds the margin on every
 # side, so its height h solves (aspect h - 2 margin)(h - 2 margin) = core area; the core then
-# takes whole rows of 0.27 um and whole sites of 0.054 um.
+# takes whole rows of 0.27 um and whole sites of 0.054 um. The outline is held from the RTL
+# frozen for release 1.0, so it is sized from that netlist's cell area, not this one's.
 set site_width 0.054
 set row_height 0.270
-set core_target [expr {($cell_area + $macro_area) / $utilization}]
+set core_target [expr {($frozen_cell_area + $macro_area) / $utilization}]
 set margins [expr {2 * $core_margin}]
 set b [expr {$margins * ($aspect + 1)}]
 set c [expr {$margins * $margins - $core_target}]

@@ -83,13 +83,21 @@ $(FLOW_DIR)/place.odb: $(FLOW_DIR)/place.inputs
 	$(OPENROAD) -no_init -no_splash -exit flow/paths.tcl > $(FLOW_DIR)/paths.log 2>&1 || { cat $(FLOW_DIR)/paths.log; exit 1; }
 	$(PYTHON) flow/image.py $(FLOW_DIR)/place_shapes.txt $(FLOW_DIR)/place.png
 
-# Chains stitched on the global placement, for the checks in CI
-$(CI_DIR)/scan.inputs: $(FLOW_DIR)/gpl.odb flow/scan.tcl $(FLOW_COMMON) $(FLOW_SDC) FORCE
+# Global placement without timing iterations and chains stitched on it, for the checks in CI
+$(CI_DIR)/gpl.inputs: $(FLOW_DIR)/pdn.odb flow/gpl.tcl $(FLOW_COMMON) $(FLOW_SDC) FORCE
+	$(inputs_hash)
+
+$(CI_DIR)/gpl.odb: $(CI_DIR)/gpl.inputs
+	@echo "flow: global placement without timing iterations"
+	GPL_TIMING_DRIVEN=0 STAGE_DIR=$(CI_DIR) \
+	    $(OPENROAD) -no_init -no_splash -exit flow/gpl.tcl 2>&1 | tee $(CI_DIR)/gpl.log; exit $${PIPESTATUS[0]}
+
+$(CI_DIR)/scan.inputs: $(CI_DIR)/gpl.odb flow/scan.tcl $(FLOW_COMMON) $(FLOW_SDC) FORCE
 	$(inputs_hash)
 
 $(CI_DIR)/scan.odb: $(CI_DIR)/scan.inputs
 	@echo "flow: scan stitching on the global placement"
-	SCAN_INPUT=$(FLOW_DIR)/gpl.odb STAGE_DIR=$(CI_DIR) \
+	SCAN_INPUT=$(CI_DIR)/gpl.odb STAGE_DIR=$(CI_DIR) \
 	    $(OPENROAD) -no_init -no_splash -exit flow/scan.tcl 2>&1 | tee $(CI_DIR)/scan.log; exit $${PIPESTATUS[0]}
 
 # Static drop at the typical corner

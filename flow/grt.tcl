@@ -22,7 +22,7 @@ if {$repair} {
     global_route -start_incremental
     repair_design -slew_margin $slew_margin -cap_margin $slew_margin
     repair_timing -setup -setup_margin $setup_margin -repair_tns 100
-    repair_timing -hold -hold_margin $hold_margin
+    repair_hold $hold_margin
     detailed_placement
     check_placement -verbose
     global_route -end_incremental -congestion_report_file $stage_dir/congestion_repair.rpt

@@ -23,6 +23,36 @@ proc first_stage {name} {
     return [string match *meta_reg $name]
 }
 
+# Tour the flops one clock net at a time: each net's flops in one run, the nearest net's
+# first. Flops behind different clock gates see their edges tens of picoseconds apart, and in
+# a trial every step between two of them needed hold buffers (911 of 1,074 scan input ends).
+proc tour_by_clock {flops x y} {
+    set groups {}
+    foreach inst $flops {
+        dict lappend groups [[[$inst findITerm CLK] getNet] getName] $inst
+    }
+    set order {}
+    while {[dict size $groups]} {
+        set best ""
+        set best_distance inf
+        dict for {net members} $groups {
+            foreach inst $members {
+                lassign [center $inst] inst_x inst_y
+                set distance [expr {abs($inst_x - $x) + abs($inst_y - $y)}]
+                if {$distance < $best_distance} {
+                    set best $net
+                    set best_distance $distance
+                }
+            }
+        }
+        set run [tour [dict get $groups $best] $x $y]
+        lappend order {*}$run
+        lassign [center [lindex $run end]] x y
+        set groups [dict remove $groups $best]
+    }
+    return $order
+}
+
 # Greedy nearest-neighbour tour from a start point, Manhattan distance
 proc tour {flops x y} {
     set left {}
@@ -156,7 +186,7 @@ dict for {clock indices} $chains {
 # Order each chain from its scan input, and end none on a synchronizer's first stage
 set orders {}
 foreach index [lsort -integer [dict keys $members]] {
-    set order [tour [dict get $members $index] {*}[port_location scan_in\[$index\]]]
+    set order [tour_by_clock [dict get $members $index] {*}[port_location scan_in\[$index\]]]
     if {[first_stage [[lindex $order end] getName]]} {
         for {set position [expr {[llength $order] - 2}]} {$position >= 0} {incr position -1} {
             if {![first_stage [[lindex $order $position] getName]]} {

@@ -45,8 +45,10 @@ set tie_high {TIEHIx1_ASAP7_75t_L H}
 set tie_low {TIELOx1_ASAP7_75t_L L}
 set driver_cell BUFx2_ASAP7_75t_L
 
-# Floorplan
+# Floorplan. The outline is sized from the standard cell area of the RTL frozen for release
+# 1.0 (runs/rtl-freeze.rst).
 set utilization 0.53
+set frozen_cell_area 7236.8
 set aspect 1.5
 set core_margin 5.4
 set halo 1.08
