@@ -169,8 +169,9 @@ both ends (Floorplan, section Power grid). The block has 20 M9 pins of VDD and 2
 
 The static drop limit is 3% of the supply on each rail at the typical corner (21 mV at 0.7 V).
 It is the block's own share, measured by the sign-off's ir check with each net fed at its M9
-pins as ideal sources, at the workload's power and with 4 mW for each of the ten SRAM
-macros.
+pins as ideal sources, at the workload's power. Each SRAM macro draws its own Liberty power
+plus the 4 mW that the requirements give it (7.0 mW a store macro and 9.9 mW the report buffer
+in release 1.0), so the macros carry more than 4 mW each in this figure.
 
 ========= ==================================== =========================================
 Rail      Closure run                          First whole sign-off run
@@ -312,8 +313,11 @@ Power
 
 The block's power at TT is measured by the sign-off's power check on the final netlist with
 its parasitics, on the activity of the bench's sustained workload (four back-to-back 64-tone
-two-column reports) at the 941 ps period. It is 87.5 mW for each copy in the closure run: 47.5 mW in the cells (41.4 mW
-internal, 4.7 mW switching, 1.4 mW leakage) and 40 mW for the ten SRAM macros at 4 mW each. The first
+two-column reports) at the 941 ps period. It is 87.5 mW for each copy in the closure run:
+14.7 mW in the standard cells (4.3 mW in the clock network, 6.6 mW in the registers and
+3.8 mW in the other logic), 32.8 mW from the ten SRAM macros' own Liberty (2.99 mW a store
+macro and 5.85 mW the report buffer, nearly all of it in their clock pins) and 40 mW that the
+sign-off adds at 4 mW a macro (runs/power-area-baseline.rst). The first
 whole sign-off run measured 87.2 mW (run record First whole sign-off run).
 
 Estimates

@@ -36,6 +36,9 @@ closure, detailed route   detailed route  +3.6      0         +4.7 FF  0        
 closure, ECO 1            final           -44.7     -1,621    +9.4 FF  0          0      88 hold buffers, 1 clone
 closure, ECO 2            final           +12.7     0         +9.8 FF  0          0      88 hold buffers
 sign-off run 2 (whole)    sign-off        +12.7     0         +9.8 FF  -          0      8,190 um2 cells
+1.1 trial 2, placement    placement       -5.9      -71.1     -        -          -      50,604 cells, 55%
+1.1 trial 2, clock tree   clock tree      +9.6      0         +9.2 FF  -          -      897 hold buffers, 7,837 um2 cells
+1.1 trial 2, global route global route    -21.3     -144.8    +10.0 FF 0          -      481,243 um
 ========================= =============== ========= ========= ======== ========== ====== =================
 
 Place 1 used a stand-in extractor and no setup repair, and its worst paths all started at the
@@ -59,6 +62,9 @@ runs/clock-insertion.rst, and detailed routing run to its end. Its routed row is
 flow's own extraction (``final_report.txt``): the fast corner's hold is -2.2 ps at one
 endpoint (into the report buffer macro), and its DRC column is the router's six markers,
 which the floorplan causes. Area is cells and macros; the percentage is of the core.
+
+The release 1.1 trial rows are described in runs/release-1.1-trials.rst. Its clock tree row is
+clock tree D with the delay cells, and its global route row clock tree D without them.
 
 Sign-off run 1 is ``signoff run signoff/bfm.toml -j 8 --record`` on back end 3's layout
 (runs/signoff-first-run.rst). Its hold figure is the worst over both modes and all corners

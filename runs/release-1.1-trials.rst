@@ -1,0 +1,81 @@
+============================
+Release 1.1 trial runs
+============================
+
+These runs took the release 1.1 RTL (runs/rtl-freeze.rst, section Release 1.1: clock gating)
+through the flow while its changes were judged at placement, the clock tree and global route.
+Each ran in a scratch build folder from a working tree that held the committed flow of the
+time plus the change under trial. None is the release run, which is one ``make signoff`` from
+an empty build folder.
+
+Trials
+======
+
+======================= =============================================================================
+Trial                   What it tried and what came of it
+======================= =============================================================================
+1                       SRAM gates only in the RTL, timing-driven global placement, every mapper
+                        buffer removed. Scan stitching stopped: the 31 constant outputs and the
+                        eight ``scan_out`` ports had lost their buffers and shared one tie net.
+                        Port buffers now stay.
+2, placement            The whole 1.1 RTL. Mapper buffers removed except at ports (9,049, 660 um2),
+                        timing-driven placement. 14,323 um2 with macros against 1.0's 14,648,
+                        50,604 cells against 58,744, setup -5.9 ps at SS before the clock tree.
+2, clock tree A         One gate a bank driving its three macros, fed from the tree's leaf-buffer
+                        inputs. From the best of three feeds the banks arrived at 351 to 378 ps
+                        against registers at 295 to 357 ps (estimated, SS). Stopped.
+2, clock tree B         A gate copy for each macro, fed from the nearest leaf buffer's input and
+                        placed at the pin; macros moved up a level where late. Moving gates up
+                        loaded the level-1 net and made the others later (up to 381 ps).
+                        Stopped.
+2, clock tree C         Gate copies at the pins on the earliest of the four nearest leaf inputs:
+                        macros at 310 to 369 ps; leaf-net stubs to the column tops had 330 to
+                        380 ps of slew. 3,023 hold buffers, 911 of the 1,074 scan-input ends
+                        where a chain crossed between two clock gates' flops.
+2, clock tree D         Chains ordered one clock net at a time, gate copies placed beside their
+                        leaf buffer: macros at 320 to 376 ps, 1,680 hold buffers (243 on scan
+                        inputs), setup +9.6 ps and hold +8.0 ps after repair. Area 7,868 um2
+                        without macros and taps.
+2, clock tree D, delay  Clock tree D with the HB delay cells allowed in hold repair: 897 hold
+cells                   buffers (91.4 um2 against 122.5), same slack. Taken into the flow.
+2, power recovery       ``repair_timing -recover_power`` at the clock tree, 100% and then 5% of
+                        paths with slack: no pass finished in 20 and 10 minutes. Not taken.
+2, area-mapping         Synthesis with the kit flow's area script instead of the speed script:
+                        6,930 um2 of logic without buffers against 6,492. Not taken.
+======================= =============================================================================
+
+Areas are standard cells without the tap cells, measured on the stage's database, in the
+classes of runs/power-area-baseline.rst.
+
+Global route of trial 2 (clock tree D, without the delay cells): 481,243 um by the router's own
+count against 632,304 um in release 1.0's run, no overflow. Setup -186.2 ps at SS on the
+global-route estimate before repair (the core reset's fan-out) and -21.3 ps after it, hold
++10.0 ps at FF.
+
+SRAM access after gating
+========================
+
+``scripts/workload_access.sh`` on the 1.1 RTL (Verilator, ``test=workload``, 5,003 core cycles)
+counts the clock edges that reach each macro:
+
+=========================== ============= =====================================================
+Macro                       Clock edges   Note
+=========================== ============= =====================================================
+Store bank 0, each slice    760           463 reads, 256 writes, 41 edges in reset
+Store banks 1 and 2, each   41            the edges in reset, where the gates are forced open
+Report buffer write clock   1,194         write gate open while the unpacker is in a report
+Report buffer read clock    1,960         read gate open while the extractor holds a report
+=========================== ============= =====================================================
+
+At 1.345 pJ on each clock transition (two an edge), that is about 4.6 mW of SRAM Liberty
+power over the run, leakage included, against 32.8 mW in release 1.0. This is an estimate
+from the RTL's edge counts, not the sign-off's power check, which needs the routed layout.
+
+Still open
+==========
+
+* Standard-cell area: the best trial stands at about 7,837 um2 at the clock tree, above the
+  7,700 um2 aim, and the later stages add to it (16 um2 in release 1.0).
+* The SRAM clocks arrive with the late registers (up to 376 ps estimated), so the SRAM inputs
+  still need hold repair and the insertion limit has little room.
+* Setup after global route (-21.3 ps) is short of release 1.0's margin.

@@ -17,22 +17,35 @@ slice, and the report buffer stands at the north. Each coloured outline encloses
 where most of a unit's named registers lie. The precoder and the register port are too small
 to outline. Drawn from the GDS and the database by `make picture` (flow/route_image.py).
 
-The block is **signed off**, and this is **release 1.0** (runs/release-1.0.rst). On the closure
-run's layout, `make signoff` ended `SIGNOFF PASS bfm: 29 passed; not applicable: frozen,
-antenna, rebuilt, levels, record` in both modes at SS, TT and FF, the project's own
-post-layout scripts all pass on the same routed, extracted database, and
-`signoff run signoff/bfm.toml --release` ended `SIGNOFF PASS bfm: 30 passed; not applicable:
-frozen, antenna, rebuilt, levels` (runs/closure-run.rst). `signoff/pending` is empty. The
-release commit changes no source, script or constraint from 3eb60be, the flow that made the
-layout.
+**Release 1.0** (commit 4b01ddc, runs/release-1.0.rst) is signed off: on the closure run's
+layout, `make signoff` ended `SIGNOFF PASS bfm: 29 passed; not applicable: frozen, antenna,
+rebuilt, levels, record` in both modes at SS, TT and FF, the project's own post-layout scripts
+all pass on the same routed, extracted database, and `signoff run signoff/bfm.toml --release`
+ended `SIGNOFF PASS bfm: 30 passed; not applicable: frozen, antenna, rebuilt, levels`
+(runs/closure-run.rst). Release 1.0 stays buildable from its commit, and the targets table
+below gives its figures.
 
-The build folder was empty at the start of the session. `make gds` was restarted after each
-fix from the stage whose inputs changed (the stages are content-hashed, so the final database
-is what the committed scripts give), and then one `make signoff` ran to the verdict.
+**Release 1.1 is in progress on this branch** and is not signed off. It recovers power and
+area without giving away margin: clock gates for the SRAM macros and for the register groups
+that the workload seldom writes (runs/rtl-freeze.rst, from the baseline in
+runs/power-area-baseline.rst), tests for the gates (design review finding R11), a flow with
+timing-driven placement, scan chains ordered by clock net and delay cells for hold, and the
+release review's corrections to the hand-off views. Trial runs are recorded in
+runs/release-1.1-trials.rst. The release run, one `make signoff` from an empty build folder,
+has not been made.
+
+| Figure | Release 1.0 | Release 1.1 so far | Aim |
+|---|---|---|---|
+| Total power at TT, `test=workload` | 87.5 mW | not measured by the sign-off yet | at most 75.0 mW |
+| SRAM power from their Liberty | 32.8 mW | about 4.6 mW, estimated from the RTL's macro clock edges | at most 20.0 mW |
+| Standard-cell power | 14.7 mW | not measured yet | at most 14.7 mW |
+| Standard-cell area | 8,190 um2 | 7,837 um2 at the clock tree (trial 2, delay cells) | at most 7,700 um2 |
+| Wire length | 525,420 um (632,304 at global route) | 481,243 um at global route (trial 2) | at most 450,000 um |
+| Setup at SS, hold at FF | +12.7 ps, +9.8 ps | -21.3 ps, +10.0 ps after repair at global route (trial 2) | no less than 1.0's |
 
 ## Targets
 
-Figures on the layout are from the closure run at commit 3eb60be: `make gds` and then
+The table gives release 1.0. Figures on the layout are from the closure run at commit 3eb60be: `make gds` and then
 `make signoff SIGNOFF_ARGS=--record` in one build folder that started empty this session
 (runs/closure-run.rst). "Sign-off run 2" is that make target's `signoff run signoff/bfm.toml
 -j 8 --record`, whose main figures are in `runs/signoff.csv`.
@@ -43,7 +56,7 @@ Figures on the layout are from the closure run at commit 3eb60be: `make gds` and
 | Engines (cell count nearest 50,000) | 1 to 3 | 2 (48,594 logic cells; 34,303 at one, 62,378 at three) | `make synth`, runs/synthesis-size.rst |
 | Testbench runs | all pass | 12 of 12 on the RTL, and on the synthesized and final netlists from four starts | sign-off run 2, `bench` and `gatesim` |
 | Line and branch coverage | 90% | 99.1% of lines (930 of 938), 98.8% of branches (425 of 430) | sign-off run 2, `coverage` |
-| Mutants caught | 26 of 30 and 14 of 20 | 27 of 30 (one more proved equivalent) and 20 of 20; the three survivors are traced in tb/README.rst | sign-off run 2, `mutants` |
+| Mutants caught | 26 of 30 and 14 of 20 | 27 of 30 (one more proved equivalent) and 20 of 20; the three survivors are listed under Open items | sign-off run 2, `mutants` |
 | Core clock, setup | 941 ps at SS | worst setup slack +12.7 ps at SS (`u_slots.head_index[0]` into `retrigger_valid`); shift mode +807 ps | sign-off run 2, `slack`; runs/closure-setup.rst |
 | Hold | 0 ps at every corner, both modes | worst hold slack +9.8 ps at FF in both modes (into an `SI` pin of the store's data buffer), +16.4 ps in the shift mode at TT | sign-off run 2, `slack`; runs/closure-hold-slew.rst |
 | Slew, capacitance, fanout | Liberty's | no pin over at any corner in either mode; worst slew 284.7 ps at SS and 263.4 ps at FF against 320 ps | sign-off run 2, `electrical` |
@@ -54,8 +67,8 @@ Figures on the layout are from the closure run at commit 3eb60be: `make gds` and
 | Port budgets | MAC 424 ps, precoder 376 ps, register port 2.0 ns | in the constraints; `sdc` and `clocks` pass; port skew 36.8 ps against 47.1 ps at SS | sign-off run 2 |
 | Clock insertion delay and skew | 350 ps and 80 ps | 319.5 ps and 70.4 ps at SS, 228.8 ps and 65.4 ps at FF, routed and extracted, SRAM clock pins included | `scripts/clock_tree_report.tcl` in `make signoff` |
 | SLVT share of cells | 32% | 1.1% (664 of 61,086 standard cells) | `scripts/slvt_share.tcl` in `make signoff` |
-| Static IR drop per rail | 3% | 1.87% on VDD (13.1 mV) and 2.04% on VSS (14.3 mV), fed over the 20 and 21 M9 pins, with 4 mW for each SRAM macro (an estimate) | sign-off run 2, `ir` |
-| Power | (reported) | 87.5 mW at TT on the workload run: 47.5 mW in the cells (41.4 internal, 4.7 switching, 1.4 leakage) and 40 mW for the ten SRAM macros (an estimate) | sign-off run 2, `power` |
+| Static IR drop per rail | 3% | 1.87% on VDD (13.1 mV) and 2.04% on VSS (14.3 mV), fed over the 20 and 21 M9 pins; the sign-off gives each cell its workload power and each SRAM macro its Liberty power plus 4 mW (7.0 mW a store macro, 9.9 mW the report buffer, an estimate) | sign-off run 2, `ir` |
+| Power | (reported) | 87.5 mW at TT on the workload run: 14.7 mW in the standard cells (clock network 4.3, registers 6.6, other logic 3.8), 32.8 mW from the ten SRAM macros' Liberty (2.99 mW a store macro, 5.85 mW the report buffer) and 40 mW that the sign-off adds at 4 mW a macro (an estimate); runs/power-area-baseline.rst | sign-off run 2, `power` |
 | Outline | 3:2 die at 53% starting utilization, at most 29,810.1 um2 | die 211.410 x 140.940 um (1.5000:1, 29,796.1 um2), core 200.610 x 130.140 um at 53.00% | floorplan stage; `scripts/check_floorplan.tcl` on the final database; sign-off run 2, `goals` |
 | Scan chains | eight, one clock each | 8 chains (7 x 1,022 to 1,023 flops on `clk_core`, 82 on `clk_reg`), shift simulation passes on the final netlist | `scripts/scan_shift_sim.sh` in `make signoff` |
 | Control outputs after each reset | never unknown | no unknown in the four-state simulation | `scripts/xcheck.sh` in `make signoff` |
@@ -86,8 +99,9 @@ The test command is:
 
 It runs the reference model's tests, regenerates the bench vectors and compares them with the
 committed ones, runs the sign-off tool's lock, design, bench, coverage and mutant checks on the
-RTL, takes the design through synthesis, floorplan, power grid and global placement, stitches
-the scan chains on the globally placed database, runs the tool's early checks on it, and holds
+RTL, takes the design through synthesis, floorplan, power grid and global placement (without
+the timing iterations that the full flow's placement runs), stitches the scan chains on the
+globally placed database, runs the tool's early checks on it, and holds
 it to the floorplan and scan targets (utilization, 3:2 die, macro legality, orientation and
 stacking gap, channels, pin sides, routing layers, eight chains of one clock each). In a
 fresh clone with an empty `HOME`, `.ci/run` took 17.1 minutes on an idle machine and 21.3
@@ -136,6 +150,10 @@ Nothing that the sign-off judges is open. These are the limits of what was run:
 | DRC coverage | The deck runs on a sample of 66 of the die's 330 windows. Two draws passed (the default and `--seed 2`), so 132 windows were checked and the rest were not. |
 | SRAM views | The store and report buffer macros are the kit's abstract views (fixed read time, setup and hold, one view for every corner, no layout, 4 mW each), so paths into and out of them, the power and the static drop are estimates. |
 | Hold margin at the top | Hold is met by 9.8 ps at FF inside the block. Flat timing of a block inside its top can read a few ps worse, so the SoC's own flat run must check the paths into and out of each copy (integration guide, section Hand-off views). |
-| Mutant survivors | 3 of 30 mutants survive (`u_extractor.keep_2`, a lane reset seen only through `u_store.compare_valid`, a lane's `a_group` bit); tb/README.rst traces why none is observable at the ports. |
+| Mutant survivors | Release 1.0: 3 of 30 survived (`u_extractor.keep_2`, a lane reset seen only through `u_store.compare_valid`, a lane's `a_group` bit); its README said that tb/README.rst traced them, which it did not. On the 1.1 RTL, 4 of 30 and 1 of 20 in control logic survive (`keep_2`, the `compare_valid` reset, and three in the report buffer's clock gates that change only its clock pins while a port is idle); tb/README.rst, section Mutant survivors, traces each. |
 | Reset distribution | A registered copy of the core reset for each unit was prepared against sign-off run 1's worst paths but not taken: it moves the core's release by a cycle, which the bench's reset model rejects, and the closure run's worst paths are elsewhere (runs/rtl-freeze.rst, runs/closure-setup.rst). |
 | Flat timing across a hierarchy | not applicable: the design is one flat level |
+| Release 1.1 run | Not made. The release needs one `make signoff` from an empty build folder, then `--record`, `--release` and further DRC draws on the 1.1 layout until at least half of the 330 windows are checked. |
+| Release 1.1 area | The best trial stands at 7,837 um2 of standard cells at the clock tree, above the 7,700 um2 aim (runs/release-1.1-trials.rst). Power recovery by `repair_timing -recover_power` did not finish a pass in 20 minutes, and the kit flow's area mapping gave more logic, so neither is in the flow. |
+| Release 1.1 SRAM clocks | The gated SRAM clocks arrive with the late registers (up to 376 ps estimated at the clock tree of trial 2), so the SRAM inputs still take hold buffers and the 350 ps insertion limit has little room on the routed layout. |
+| Release 1.1 setup | Trial 2 ended global route at -21.3 ps of setup at SS after repair, short of release 1.0's +12.7 ps at sign-off. |
