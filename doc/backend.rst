@@ -123,9 +123,11 @@ macros that stand in three columns up to 50 um apart, so the stage first copies 
 gate once for each of its macros; the copies share the enable and the test enable. After the
 tree is built, each gate is swapped to ``ICGx5`` in SLVT and fed from the input of one of the
 four leaf buffers nearest to its macro's clock pin, the one whose input sees the clock edge
-first. The gate stands beside that leaf buffer and drives the wire to the pin. Placed at the
-pin instead, in a trial, the gates at the top of the store columns hung on a leaf net's
-40 um stub with 380 ps of slew. The gate takes the place of release 1.0's ``BUFx16f``, which
+first. The gate stands beside that leaf buffer, and a ``BUFx16f`` just outside the macro's
+halo beside the pin drives the pin. Placed at the pin instead, in a trial, the gates at the
+top of the store columns hung on a leaf net's 40 um stub with 380 ps of slew, and driving the
+pin themselves they left the latest macro at 375.5 ps against 362.9 ps with the buffer
+(estimated at SS before repair). The gate takes the place of release 1.0's ``BUFx16f``, which
 was fed from the nearest leaf buffer's input alone. A gate is slower than that buffer, and the
 macros' inputs need 50 ps of hold, so the macros should arrive with the early registers rather
 than the late ones.

@@ -186,6 +186,7 @@ if {![llength $leaves]} {
 # single-row gate, because an SRAM clock pin loads as much as forty flops.
 set gate_master [$db findMaster ICGx5_ASAP7_75t_SL]
 set core [$block getCoreArea]
+set dbu_per_um [$block getDbUnitsPerMicron]
 dict for {name pin} $gate_pins {
     set gate [$block findInst $name]
     $gate swapMaster $gate_master
@@ -217,6 +218,29 @@ dict for {name pin} $gate_pins {
     [$gate findITerm CLK] connect $feed
     puts [format "cts: %s beside %s for %s on %s (%.1f ps)" $name [$feed_driver getName] \
         [[$pin getInst] getName] [$feed getName] $feed_arrival]
+
+    # A buffer just outside the halo drives the macro pin, so the gate drives only a buffer
+    # input. On trial 2's tree this brought the latest macro from 375.5 to 362.9 ps.
+    set repeater_master [$db findMaster BUFx16f_ASAP7_75t_SL]
+    set macro_box [[$pin getInst] getBBox]
+    set halo_dbu [expr {round($halo * $dbu_per_um)}]
+    if {$pin_x - [$macro_box xMin] < [$macro_box xMax] - $pin_x} {
+        set rx [expr {[$macro_box xMin] - $halo_dbu - [$repeater_master getWidth]}]
+    } else {
+        set rx [expr {[$macro_box xMax] + $halo_dbu}]
+    }
+    set rx [expr {max([$core xMin], min($rx, [$core xMax] - [$repeater_master getWidth]))}]
+    set ry [expr {max([$core yMin], min($pin_y, [$core yMax] - [$repeater_master getHeight]))}]
+    set repeater [odb::dbInst_create $block $repeater_master ${name}_repeater]
+    $repeater setLocation $rx $ry
+    $repeater setPlacementStatus PLACED
+    set gated [[$gate findITerm GCLK] getNet]
+    set out [odb::dbNet_create $block ${name}_repeated]
+    $out setSigType CLOCK
+    $pin disconnect
+    $pin connect $out
+    [$repeater findITerm A] connect $gated
+    [$repeater findITerm Y] connect $out
 }
 global_connect
 detailed_placement
