@@ -38,6 +38,13 @@ Trial                   What it tried and what came of it
                         without macros and taps.
 2, clock tree D, delay  Clock tree D with the HB delay cells allowed in hold repair: 897 hold
 cells                   buffers (91.4 um2 against 122.5), same slack. Taken into the flow.
+2, clock tree E         Clock tree D, each gate fed from whichever tree net within 80 um of its pin,
+                        at any level, predicted nearest the registers' tenth percentile; the
+                        gate beside that net's driver. The top macros of the east channel had no
+                        early net near them and arrived at 390 to 409 ps. Not taken.
+2, clock tree F         Clock tree D with a ``BUFx16f`` at each macro pin behind its gate:
+                        macros at 322.5 to 362.9 ps against 320.4 to 375.5 ps (repair left out).
+                        Taken into the flow.
 2, power recovery       ``repair_timing -recover_power`` at the clock tree, 100% and then 5% of
                         paths with slack: no pass finished in 20 and 10 minutes. Not taken.
 2, area-mapping         Synthesis with the kit flow's area script instead of the speed script:
@@ -51,6 +58,21 @@ Global route of trial 2 (clock tree D, without the delay cells): 481,243 um by t
 count against 632,304 um in release 1.0's run, no overflow. Setup -186.2 ps at SS on the
 global-route estimate before repair (the core reset's fan-out) and -21.3 ps after it, hold
 +10.0 ps at FF.
+
+Trial 2 went on from that global route to detailed routing and the ECO with the flow of the
+time (clock tree D, chains by clock net, no delay cells in hold repair, no buffers at the
+SRAM pins). Detailed routing converged in its seventh iteration (16,208, 2,316, 1,502 and
+then 2 markers before 0), about 85 minutes on eight threads, with 382,689 um of wire (release
+1.0: 525,339 um) and 624,622 vias. The ECO read the routed parasitics at -34.2 ps of setup at
+SS (TNS -1,208.9 ps) and +0.8 ps of hold at FF. The worst paths run from the core reset
+synchronizer (``u_core_reset.sync_reg``, whose clock arrives at 306 ps) through the reset
+fan-out into the engines' matrix registers. Its footprint-keeping repair left -7.0 ps at one
+endpoint and added 85 hold buffers (hold +10.0 ps at FF).
+
+``scripts/clock_tree_report.tcl`` on the routed database, extracted with the kit's rules,
+SRAM clock pins included: insertion 319.6 ps and skew 60.4 ps at SS (latest sink the store's
+write word, ``cmp_new``), 222.9 ps and 53.6 ps at FF (latest sink bank 2, slice 1), both
+passing. The estimates at the clock tree stage were about 55 ps high at SS.
 
 SRAM access after gating
 ========================
@@ -76,6 +98,13 @@ Still open
 
 * Standard-cell area: the best trial stands at about 7,837 um2 at the clock tree, above the
   7,700 um2 aim, and the later stages add to it (16 um2 in release 1.0).
-* The SRAM clocks arrive with the late registers (up to 376 ps estimated), so the SRAM inputs
-  still need hold repair and the insertion limit has little room.
-* Setup after global route (-21.3 ps) is short of release 1.0's margin.
+* The SRAM clocks arrive with the late registers (up to 363 ps estimated with the pin
+  buffers, and the latest sink at FF on the routed trial), so the SRAM inputs still need hold
+  repair.
+  The register tree's leaf inputs see the edge at 265 to 292 ps, and a gate with its buffer
+  adds two stages where a register has one; an earlier SRAM clock needs a branch of its own
+  from the tree's upper levels (the level-1 nets arrive at about 235 ps).
+* Setup: -21.3 ps after repair at global route and -7.0 ps after the ECO, on the core reset's
+  fan-out, short of release 1.0's +12.7 ps. The reset synchronizer's flop sees the clock at
+  306 ps, late in the tree; an earlier clock at that flop, or the registered reset copies of
+  runs/rtl-freeze.rst, would give the fan-out more of the cycle.

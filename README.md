@@ -40,8 +40,9 @@ has not been made.
 | SRAM power from their Liberty | 32.8 mW | about 4.6 mW, estimated from the RTL's macro clock edges | at most 20.0 mW |
 | Standard-cell power | 14.7 mW | not measured yet | at most 14.7 mW |
 | Standard-cell area | 8,190 um2 | 7,837 um2 at the clock tree (trial 2, delay cells) | at most 7,700 um2 |
-| Wire length | 525,420 um (632,304 at global route) | 481,243 um at global route (trial 2) | at most 450,000 um |
-| Setup at SS, hold at FF | +12.7 ps, +9.8 ps | -21.3 ps, +10.0 ps after repair at global route (trial 2) | no less than 1.0's |
+| Wire length | 525,420 um (632,304 at global route) | 382,689 um routed (trial 2; 481,243 at global route) | at most 450,000 um |
+| Setup at SS, hold at FF | +12.7 ps, +9.8 ps | -7.0 ps, +10.0 ps after the ECO, flow's own extraction (trial 2) | no less than 1.0's |
+| Clock insertion and skew, routed, SRAM pins included | 319.5 / 70.4 ps SS, 228.8 / 65.4 ps FF | 319.6 / 60.4 ps SS, 222.9 / 53.6 ps FF (trial 2) | 350 and 80 ps |
 
 ## Targets
 
@@ -155,5 +156,5 @@ Nothing that the sign-off judges is open. These are the limits of what was run:
 | Flat timing across a hierarchy | not applicable: the design is one flat level |
 | Release 1.1 run | Not made. The release needs one `make signoff` from an empty build folder, then `--record`, `--release` and further DRC draws on the 1.1 layout until at least half of the 330 windows are checked. |
 | Release 1.1 area | The best trial stands at 7,837 um2 of standard cells at the clock tree, above the 7,700 um2 aim (runs/release-1.1-trials.rst). Power recovery by `repair_timing -recover_power` did not finish a pass in 20 minutes, and the kit flow's area mapping gave more logic, so neither is in the flow. |
-| Release 1.1 SRAM clocks | The gated SRAM clocks arrive with the late registers (up to 376 ps estimated at the clock tree of trial 2), so the SRAM inputs still take hold buffers and the 350 ps insertion limit has little room on the routed layout. |
-| Release 1.1 setup | Trial 2 ended global route at -21.3 ps of setup at SS after repair, short of release 1.0's +12.7 ps at sign-off. |
+| Release 1.1 SRAM clocks | The gated SRAM clocks arrive with the late registers (the latest sink at FF on the routed trial), so the SRAM inputs still take hold buffers. An earlier SRAM clock needs a branch of its own from the tree's upper levels (runs/release-1.1-trials.rst). |
+| Release 1.1 setup | Trial 2 ended the ECO at -7.0 ps of setup at SS (flow's extraction) on the core reset's fan-out, short of release 1.0's +12.7 ps at sign-off; its reset synchronizer sees the clock late in the tree (306 ps). |
