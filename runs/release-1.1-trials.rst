@@ -74,6 +74,12 @@ SRAM clock pins included: insertion 319.6 ps and skew 60.4 ps at SS (latest sink
 write word, ``cmp_new``), 222.9 ps and 53.6 ps at FF (latest sink bank 2, slice 1), both
 passing. The estimates at the clock tree stage were about 55 ps high at SS.
 
+The sign-off's power check (``signoff run --only power`` on a scratch copy of the
+configuration that names trial 2's routed database, before the ECO) gave 55.355 mW at TT on
+``test=workload``: 4.607 mW from the SRAM macros' Liberty, 40 mW added at 4 mW a macro, and
+10.748 mW in the standard cells (clock network 2.778, registers 4.511, other logic 3.459).
+Release 1.0 had 32.8, 40 and 14.7 mW.
+
 SRAM access after gating
 ========================
 
@@ -90,8 +96,8 @@ Report buffer read clock    1,960         read gate open while the extractor hol
 =========================== ============= =====================================================
 
 At 1.345 pJ on each clock transition (two an edge), that is about 4.6 mW of SRAM Liberty
-power over the run, leakage included, against 32.8 mW in release 1.0. This is an estimate
-from the RTL's edge counts, not the sign-off's power check, which needs the routed layout.
+power over the run, leakage included, against 32.8 mW in release 1.0, which the sign-off's
+power check on the routed trial confirms (4.607 mW).
 
 Still open
 ==========

@@ -36,9 +36,9 @@ has not been made.
 
 | Figure | Release 1.0 | Release 1.1 so far | Aim |
 |---|---|---|---|
-| Total power at TT, `test=workload` | 87.5 mW | not measured by the sign-off yet | at most 75.0 mW |
-| SRAM power from their Liberty | 32.8 mW | about 4.6 mW, estimated from the RTL's macro clock edges | at most 20.0 mW |
-| Standard-cell power | 14.7 mW | not measured yet | at most 14.7 mW |
+| Total power at TT, `test=workload` | 87.5 mW | 55.4 mW (sign-off power check on trial 2's routed database) | at most 75.0 mW |
+| SRAM power from their Liberty | 32.8 mW | 4.6 mW (same run; 40 mW added at 4 mW a macro on top) | at most 20.0 mW |
+| Standard-cell power | 14.7 mW | 10.7 mW: clock network 2.8, registers 4.5, other logic 3.5 (same run) | at most 14.7 mW |
 | Standard-cell area | 8,190 um2 | 7,837 um2 at the clock tree (trial 2, delay cells) | at most 7,700 um2 |
 | Wire length | 525,420 um (632,304 at global route) | 382,689 um routed (trial 2; 481,243 at global route) | at most 450,000 um |
 | Setup at SS, hold at FF | +12.7 ps, +9.8 ps | -7.0 ps, +10.0 ps after the ECO, flow's own extraction (trial 2) | no less than 1.0's |
