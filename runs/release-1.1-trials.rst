@@ -67,7 +67,11 @@ then 2 markers before 0), about 85 minutes on eight threads, with 382,689 um of 
 SS (TNS -1,208.9 ps) and +0.8 ps of hold at FF. The worst paths run from the core reset
 synchronizer (``u_core_reset.sync_reg``, whose clock arrives at 306 ps) through the reset
 fan-out into the engines' matrix registers. Its footprint-keeping repair left -7.0 ps at one
-endpoint and added 85 hold buffers (hold +10.0 ps at FF).
+endpoint and added 85 hold buffers (hold +10.0 ps at FF). The ECO's detailed route of the 84
+changed nets then stopped in its third iteration (632 and then 96 markers) with
+``[ERROR DRT-1231] Pin sta_aid\[53\]_reg/SE does not have access point``, on a net that the
+repair had not touched, so trial 2 has no final database. The ECO stage has to take out the
+wiring of the nets on such a pin as well and route again.
 
 ``scripts/clock_tree_report.tcl`` on the routed database, extracted with the kit's rules,
 SRAM clock pins included: insertion 319.6 ps and skew 60.4 ps at SS (latest sink the store's
@@ -110,6 +114,8 @@ Still open
   The register tree's leaf inputs see the edge at 265 to 292 ps, and a gate with its buffer
   adds two stages where a register has one; an earlier SRAM clock needs a branch of its own
   from the tree's upper levels (the level-1 nets arrive at about 235 ps).
+* The ECO stage stops on DRT-1231 (a pin without an access point) on an untouched net, and
+  does not yet recover from it.
 * Setup: -21.3 ps after repair at global route and -7.0 ps after the ECO, on the core reset's
   fan-out, short of release 1.0's +12.7 ps. The reset synchronizer's flop sees the clock at
   306 ps, late in the tree; an earlier clock at that flop, or the registered reset copies of
