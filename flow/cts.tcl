@@ -266,6 +266,141 @@ puts [format "cts: registers and macros arrive from %.1f to %.1f ps" $earliest $
 dict for {name pin} $gate_pins {
     puts [format "cts: %s clock arrives at %.1f ps" [[$pin getInst] getName] [pin_arrival $pin]]
 }
+
+# Useful skew for the core reset synchronizer. Its synchronous reset fans out through the
+# units' enable logic to thousands of registers, and in trial 2 of release 1.1 those were the
+# worst setup paths at every stage (-34.2 ps at SS on the routed parasitics), with the
+# synchronizer's clock at 342 ps estimated (306 ps routed) at the end of a crowded leaf. The
+# flop moves up its branch, behind one or two buffers of its own on one of the three nets above
+# its leaf: of those, the one with the earliest edge that is no more than 10 ps before the earliest
+# register's, so that the skew over all sinks (the requirements' 80 ps; 60.4 ps routed at SS
+# in trial 2) grows by 10 ps at most, and with a clean slew at the flop. The
+# flop's own input comes from the first stage of the synchronizer, one register with nothing
+# between, and its scan input gets hold repair like any other.
+set sync_flop [$block findInst u_core_reset.sync_reg]
+if {$sync_flop eq "NULL"} {
+    stop "u_core_reset.sync_reg not found"
+}
+set sync_clock [$sync_flop findITerm CLK]
+set sync_arrival [pin_arrival $sync_clock]
+set floor inf
+foreach pin [all_registers -clock clk_core -edge_triggered -clock_pins] {
+    if {[get_full_name $pin] ne "u_core_reset.sync_reg/CLK"} {
+        set floor [expr {min($floor, [get_property $pin arrival_max_rise])}]
+    }
+}
+set leaf_net [$sync_clock getNet]
+set leaf_driver ""
+foreach iterm [$leaf_net getITerms] {
+    if {[$iterm isOutputSignal]} {
+        set leaf_driver [$iterm getInst]
+    }
+}
+if {$leaf_driver eq "" || ![string match BUF* [[$leaf_driver getMaster] getName]]} {
+    stop "u_core_reset.sync_reg is not on a leaf buffer"
+}
+
+# Nets up the branch from the leaf: the leaf buffer's input net, then its driver's input net
+set ancestors {}
+set driver $leaf_driver
+while {[llength $ancestors] < 3} {
+    set net [[$driver findITerm A] getNet]
+    lappend ancestors $net
+    set driver ""
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver [$iterm getInst]
+        }
+    }
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]] \
+        || [string match *_port_buffer [$driver getName]]} {
+        break
+    }
+}
+
+# The first buffer stands beside the net's pin nearest to the flop and drives the wire to the
+# flop itself, or to a second buffer beside the flop: hung directly on the third-level net in
+# a trial, the flop's clock pin saw 168.6 ps of slew, and one buffer on the first-level net
+# gave the flop 271.6 ps, too early.
+set sync_buffers {}
+set sync_nets {}
+foreach suffix {{} 2} {
+    set buffer [odb::dbInst_create $block [$db findMaster BUFx2_ASAP7_75t_SL] u_core_reset_clock_leaf$suffix]
+    $buffer setPlacementStatus PLACED
+    set net [odb::dbNet_create $block u_core_reset_clock_leaf${suffix}_net]
+    $net setSigType CLOCK
+    [$buffer findITerm Y] connect $net
+    lappend sync_buffers $buffer
+    lappend sync_nets $net
+}
+proc sync_option {net masters} {
+    global db sync_flop sync_clock sync_buffers sync_nets
+    lassign $sync_buffers first second
+    lassign $sync_nets first_net second_net
+    set flop_box [$sync_flop getBBox]
+    set nearest ""
+    set nearest_distance inf
+    foreach iterm [$net getITerms] {
+        set box [[$iterm getInst] getBBox]
+        set distance [expr {abs([$box xMin] - [$flop_box xMin]) + abs([$box yMin] - [$flop_box yMin])}]
+        if {$distance < $nearest_distance} {
+            set nearest [$iterm getInst]
+            set nearest_distance $distance
+        }
+    }
+    set box [$nearest getBBox]
+    $first setLocation [$box xMin] [$box yMin]
+    $first swapMaster [$db findMaster [lindex $masters 0]_ASAP7_75t_SL]
+    [$first findITerm A] disconnect
+    [$first findITerm A] connect $net
+    [$second findITerm A] disconnect
+    $sync_clock disconnect
+    if {[llength $masters] > 1} {
+        $second setLocation [$flop_box xMin] [$flop_box yMin]
+        $second swapMaster [$db findMaster [lindex $masters 1]_ASAP7_75t_SL]
+        [$second findITerm A] connect $first_net
+        $sync_clock connect $second_net
+    } else {
+        $sync_clock connect $first_net
+    }
+    estimate_parasitics -placement
+    set pin [get_pins u_core_reset.sync_reg/CLK]
+    return [list [get_property $pin arrival_max_rise] [get_property $pin slew_max_rise]]
+}
+set chosen ""
+set chosen_arrival inf
+foreach net $ancestors {
+    foreach masters {BUFx2 BUFx4f BUFx6f BUFx12f {BUFx12f BUFx2} {BUFx12f BUFx4f}} {
+        lassign [sync_option $net $masters] arrival slew
+        puts [format "cts: u_core_reset.sync_reg behind %s on %s: %.1f ps, slew %.1f ps" \
+            [join $masters " and "] [$net getName] $arrival $slew]
+        if {$arrival >= $floor - 10.0 && $slew <= 45.0 && $arrival < $chosen_arrival} {
+            set chosen [list $net $masters]
+            set chosen_arrival $arrival
+        }
+    }
+}
+if {$chosen eq "" || $chosen_arrival >= $sync_arrival} {
+    set chosen [list $leaf_net {}]
+    $sync_clock disconnect
+    $sync_clock connect $leaf_net
+    set unused $sync_buffers
+} else {
+    sync_option {*}$chosen
+    set unused [lrange $sync_buffers [llength [lindex $chosen 1]] end]
+}
+foreach buffer $unused {
+    set net [[$buffer findITerm Y] getNet]
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $net
+}
+global_connect
+detailed_placement
+estimate_parasitics -placement
+lassign $chosen net masters
+puts [format "cts: u_core_reset.sync_reg from %s (%.1f ps) to %s on %s: %.1f ps, earliest register %.1f ps" \
+    [$leaf_net getName] $sync_arrival [expr {[llength $masters] ? [join $masters " and "] : "its leaf"}] \
+    [$net getName] [pin_arrival $sync_clock] $floor]
 puts "cts: before repair"
 report_clock_skew -digits 1
 report_corners
