@@ -132,6 +132,23 @@ was fed from the nearest leaf buffer's input alone. A gate is slower than that b
 macros' inputs need 50 ps of hold, so the macros should arrive with the early registers rather
 than the late ones.
 
+The core reset synchronizer's second flop (``u_core_reset.sync_reg``) starts the design's
+longest paths: its synchronous reset fans out through the units' enable logic to thousands
+of registers. The tree builder put it at the end of a crowded leaf (342.2 ps estimated at SS,
+306 ps routed in trial 2 of release 1.1, against 259 ps for the earliest register routed), and
+those paths were the worst at every stage of that trial: -21.3 ps after repair at global route
+and -7.0 ps after the ECO. After the SRAM gates are hung, the stage tries one buffer of its
+own (``BUFx2`` to ``BUFx12f``) beside the nearest pin of each of the three nets above the
+flop's leaf, and a ``BUFx12f`` there followed by a second buffer beside the flop, and takes
+the option with the earliest edge that comes no more than 10 ps before the earliest
+register's and has at most 45 ps of slew at the flop's clock pin. The skew over all sinks
+(the requirements' 80 ps) so grows by 10 ps at most. On trial 2's scan database the flop
+moved to ``BUFx12f`` and ``BUFx4f`` on the first-level net, 287.0 ps against 295.2 ps for the
+earliest register, and repair at global route then ended at +7.1 ps of setup instead of
+-21.3 ps. The flop's data input comes from the synchronizer's first stage with nothing
+between, so that path keeps most of the cycle; its scan input gets hold repair like any
+other.
+
 After the tree is built, the constraints are read again with ``::clock_tree_built`` set, so
 the port budgets count from the mean clock arrival at the registers. Repair then runs at the
 slow (SS) and fast (FF) corners together, with the macros' one view at both: electrical
@@ -154,7 +171,12 @@ through its first pass). ``flow/eco.tcl`` then reads the routed database and tha
 both corners and repairs slew and capacitance with a margin of 10%, setup with a margin of
 10 ps and hold with a margin of 10 ps. Only new and resized cells move in legalisation. The
 wiring of every net whose pins, cells or places changed is taken out, and the changes are
-routed incrementally. The final stage fills the ECO's database.
+routed incrementally. The detailed router can stop with DRT-1231 (a pin without an access
+point) on a net that the repair did not touch, beside a cell that legalisation moved: trial 2
+of release 1.1 stopped so at ``sta_aid[53]_reg/SE`` in the router's third pass. The stage then
+takes out the wiring of the net on the named pin as well, routes it globally again and runs
+the detailed router once more, up to three times, and stops the flow on any other error.
+The final stage fills the ECO's database.
 
 Routing and fill
 ================
