@@ -17,8 +17,9 @@ Target          Script                    Reads             Writes
 ``grt``         ``flow/grt.tcl``          ``cts.odb``       ``grt.odb``, ``congestion.rpt``
 ``route``       ``flow/route.tcl``        ``grt.odb``       ``route.odb``, ``route_drc.rpt``
 (extraction)    ``flow/route_spef.tcl``   ``route.odb``     ``route.spef``
-``eco``         ``flow/eco.tcl``          ``route.odb``,    ``eco.odb``, ``eco_drc.rpt``
-                                          ``route.spef``
+``eco``         ``flow/eco.tcl``,         ``route.odb``,    ``eco_repaired.odb``, ``eco.odb``,
+                ``flow/eco_route.sh``,    ``route.spef``    ``eco_drc.rpt``
+                ``flow/eco_route.tcl``
 ``final``       ``flow/finish.tcl``,      ``eco.odb``       ``final.odb``, ``final.def``, ``final.v``,
                 ``flow/stream.py``                          ``final.spef``, ``final.gds``
 ``views``       ``flow/views.tcl``        ``final.odb``,    the hand-off views
@@ -171,11 +172,16 @@ through its first pass). ``flow/eco.tcl`` then reads the routed database and tha
 both corners and repairs slew and capacitance with a margin of 10%, setup with a margin of
 10 ps and hold with a margin of 10 ps. Only new and resized cells move in legalisation. The
 wiring of every net whose pins, cells or places changed is taken out, and the changes are
-routed incrementally. The detailed router can stop with DRT-1231 (a pin without an access
-point) on a net that the repair did not touch, beside a cell that legalisation moved: trial 2
-of release 1.1 stopped so at ``sta_aid[53]_reg/SE`` in the router's third pass. The stage then
-takes out the wiring of the net on the named pin as well, routes it globally again and runs
-the detailed router once more, up to three times, and stops the flow on any other error.
+routed incrementally. The stage writes that database as ``eco_repaired.odb`` and
+``flow/eco_route.sh`` runs the detailed router on it in a session of its own
+(``flow/eco_route.tcl``), which writes ``eco.odb``. The router can stop with DRT-1231 (a pin
+without an access point) on a net that the repair did not touch, beside a cell that
+legalisation moved: trial 2 of release 1.1 stopped so at ``sta_aid[53]_reg/SE`` in the
+router's third pass. The script then starts a new session on the repaired database with the
+wiring of the nets on every pin named so far taken out, up to four attempts, and stops the
+flow on any other failure. Every net keeps its route guides in the database, so the router
+routes those nets from them. Run again in the same session instead, the router routed the
+whole die anew (16,725 markers after its first pass against 632 in the first attempt).
 The final stage fills the ECO's database.
 
 Routing and fill

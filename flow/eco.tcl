@@ -96,60 +96,6 @@ foreach net [$block getNets] {
 puts "eco: wiring of $rerouted changed nets taken out"
 global_route -end_incremental
 
-# Route what changed. The router can stop with DRT-1231 (a pin without an access point) on a
-# net that the repair did not touch, next to a cell that legalisation put beside it (trial 2
-# of release 1.1: sta_aid[53]_reg/SE). The closing notes' remedy is to take out that net's
-# wiring as well and route again; this is done for up to three such stops.
-set_thread_count $route_threads
-proc route_eco {} {
-    detailed_route -output_drc $::stage_dir/eco_drc.rpt -droute_end_iter $::route_iterations -verbose 1
-}
-# The router's error names the pin only in its log line, so the log is kept to read it.
-proc route_eco_logged {} {
-    utl::teeStringBegin
-    set failed [catch {route_eco} message]
-    set log [utl::teeStringEnd]
-    return [list $failed $message $log]
-}
-set attempt 0
-while {1} {
-    lassign [route_eco_logged] failed message log
-    if {!$failed} {
-        break
-    }
-    incr attempt
-    set pins [regexp -all -inline {Pin (\S+) does not have access point} $log]
-    if {$attempt > 3 || ![llength $pins]} {
-        stop "detailed route of the ECO failed: $message"
-    }
-    global_route -start_incremental
-    foreach {match pin} $pins {
-        # the log may escape the brackets that the database keeps plain, or keep them so
-        set cut [string last / $pin]
-        set name [string range $pin 0 [expr {$cut - 1}]]
-        set inst [$block findInst $name]
-        if {$inst eq "NULL"} {
-            set inst [$block findInst [string map {\\ {}} $name]]
-        }
-        if {$inst eq "NULL"} {
-            stop "DRT-1231 names $pin, which is not in the database"
-        }
-        set iterm [$inst findITerm [string range $pin [expr {$cut + 1}] end]]
-        set net [$iterm getNet]
-        if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-        }
-        puts "eco: DRT-1231 on $pin: wiring of [$net getName] taken out, routing again"
-    }
-    global_route -end_incremental
-}
-set markers 0
-if {[file exists $stage_dir/eco_drc.rpt]} {
-    set drc [open $stage_dir/eco_drc.rpt]
-    set markers [regexp -all -line {^\s*violation type:} [read $drc]]
-    close $drc
-}
-puts "eco: $markers violations after detailed route"
-
-write_db $stage_dir/eco.odb
-puts "wrote $stage_dir/eco.odb"
+# The changes are routed in sessions of their own by flow/eco_route.sh, which writes eco.odb.
+write_db $stage_dir/eco_repaired.odb
+puts "wrote $stage_dir/eco_repaired.odb"

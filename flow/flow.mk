@@ -166,12 +166,13 @@ $(FLOW_DIR)/route.spef: $(FLOW_DIR)/route_spef.inputs
 	@echo "flow: extraction of the routed database"
 	$(OPENROAD) -no_init -no_splash -exit flow/route_spef.tcl 2>&1 | tee $(FLOW_DIR)/route_spef.log; exit $${PIPESTATUS[0]}
 
-$(FLOW_DIR)/eco.inputs: $(FLOW_DIR)/route.odb $(FLOW_DIR)/route.spef flow/eco.tcl $(FLOW_COMMON) $(FLOW_SDC) FORCE
+$(FLOW_DIR)/eco.inputs: $(FLOW_DIR)/route.odb $(FLOW_DIR)/route.spef flow/eco.tcl flow/eco_route.sh flow/eco_route.tcl $(FLOW_COMMON) $(FLOW_SDC) FORCE
 	$(inputs_hash)
 
 $(FLOW_DIR)/eco.odb: $(FLOW_DIR)/eco.inputs
 	@echo "flow: ECO repair on the routed database"
 	$(OPENROAD) -no_init -no_splash -exit flow/eco.tcl 2>&1 | tee $(FLOW_DIR)/eco.log; exit $${PIPESTATUS[0]}
+	STAGE_DIR=$(FLOW_DIR) OPENROAD="$(OPENROAD)" flow/eco_route.sh 2>&1 | tee -a $(FLOW_DIR)/eco.log; exit $${PIPESTATUS[0]}
 
 $(FLOW_DIR)/final.inputs: $(FLOW_DIR)/eco.odb flow/finish.tcl $(FLOW_COMMON) $(FLOW_SDC) FORCE
 	$(inputs_hash)

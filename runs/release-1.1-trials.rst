@@ -84,6 +84,41 @@ configuration that names trial 2's routed database, before the ECO) gave 55.355 
 10.748 mW in the standard cells (clock network 2.778, registers 4.511, other logic 3.459).
 Release 1.0 had 32.8, 40 and 14.7 mW.
 
+Trial 3: the reset synchronizer's clock and the ECO's second route
+===================================================================
+
+Trial 3 took trial 2's scan database (``scan.odb``, the same RTL and the same flow up to that
+stage) through the clock tree stage of fac763c, which gives ``u_core_reset.sync_reg`` clock
+buffers of its own (doc/backend.rst, section Clock tree). Of the options that the stage tried
+(estimated at SS, before repair):
+
+=============================================== =========== ============= ==============
+Clock of ``u_core_reset.sync_reg``              Arrival     Slew at pin   Taken
+=============================================== =========== ============= ==============
+its leaf, as built (``clknet_leaf_70``)         342.2 ps    -             no
+directly on the third-level net (an earlier     313.3 ps    168.6 ps      no: slew
+form of the stage)
+``BUFx6f`` on the third-level net               319.3 ps    15.5 ps       no: later
+``BUFx12f`` on the first-level net              271.6 ps    40.2 ps       no: 23.6 ps before
+                                                                          the earliest register
+``BUFx12f`` and ``BUFx4f`` on the first-level   287.0 ps    8.0 ps        yes
+net
+=============================================== =========== ============= ==============
+
+The earliest other register arrived at 295.2 ps and the latest sink at 362.9 ps (a store
+macro). Repair at the clock tree stage ended at setup +10.4 ps and hold +10.0 ps (907 hold
+buffers, 7,840.5 um2 of standard cells without taps). Global route: 479,151 um, no overflow,
+setup -190.4 ps before repair and +7.1 ps after it (trial 2: -21.3 ps), hold +10.0 ps at FF,
+7,859.0 um2.
+
+The ECO's retry was tried on trial 2's routed database with trial 2's ECO repair, which is
+deterministic at a fixed thread count: the repair again read -34.2 ps and ended at -7.0 ps,
+and the router again stopped at ``sta_aid[53]_reg/SE`` in its third pass. A second
+``detailed_route`` in the same session, after the wiring of that pin's net (``net13238``) was
+taken out, routed the whole die anew: 16,725 markers after its first pass, 384,548 um of wire
+and 640,336 vias, against 632 markers after the first attempt's first pass. It was stopped,
+and the ECO stage now routes in a new session for each attempt (flow/eco_route.sh).
+
 SRAM access after gating
 ========================
 
