@@ -157,5 +157,5 @@ Nothing that the sign-off judges is open. These are the limits of what was run:
 | Release 1.1 run | Not made. The release needs one `make signoff` from an empty build folder, then `--record`, `--release` and further DRC draws on the 1.1 layout until at least half of the 330 windows are checked. |
 | Release 1.1 area | The best trial stands at 7,837 um2 of standard cells at the clock tree, above the 7,700 um2 aim (runs/release-1.1-trials.rst). Power recovery by `repair_timing -recover_power` did not finish a pass in 20 minutes, and the kit flow's area mapping gave more logic, so neither is in the flow. |
 | Release 1.1 SRAM clocks | The gated SRAM clocks arrive with the late registers (the latest sink at FF on the routed trial), so the SRAM inputs still take hold buffers. An earlier SRAM clock needs a branch of its own from the tree's upper levels (runs/release-1.1-trials.rst). |
-| Release 1.1 ECO | Trial 2's ECO stopped in its detailed route with DRT-1231 (`sta_aid[53]_reg/SE` has no access point) on a net that the repair had not touched, so the trial has no final database; the ECO stage does not yet recover from it. |
-| Release 1.1 setup | Trial 2 ended the ECO at -7.0 ps of setup at SS (flow's extraction) on the core reset's fan-out, short of release 1.0's +12.7 ps at sign-off; its reset synchronizer sees the clock late in the tree (306 ps). |
+| Release 1.1 ECO | Trial 2's ECO stopped in its detailed route with DRT-1231 (`sta_aid[53]_reg/SE` has no access point) on a net that the repair had not touched. A second route in the same session, with that net's wiring taken out, routed the whole die anew, so the ECO stage now routes in a session of its own for each attempt (`flow/eco_route.sh`, up to four). Trial 3 in runs/release-1.1-trials.rst records the test of that retry on trial 2's routed database. |
+| Release 1.1 setup | Trial 2 ended the ECO at -7.0 ps of setup at SS (flow's extraction) on the core reset's fan-out, short of release 1.0's +12.7 ps; its reset synchronizer saw the clock late in the tree (306 ps routed). The clock tree stage now gives that flop two buffers of its own on the first-level net (287.0 ps against 342.2 ps estimated, no earlier than the earliest register less 10 ps), and on trial 2's scan database global route then ended at +7.1 ps after repair instead of -21.3 ps (trial 3). Trial 3's detailed route ended with no violation after four iterations (380,556 um of wire); its ECO and sign-off were not run before the release run. |
