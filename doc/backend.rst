@@ -170,7 +170,15 @@ because extraction drops the router's patches from the database it runs on (an E
 that extracted in its own session left the detailed router at 796,753 markers halfway
 through its first pass). ``flow/eco.tcl`` then reads the routed database and that SPEF at
 both corners and repairs slew and capacitance with a margin of 10%, setup with a margin of
-10 ps and hold with a margin of 10 ps. Only new and resized cells move in legalisation. The
+15 ps and hold with a margin of 10 ps. Setup repair keeps every cell's footprint (threshold
+flavour swaps), since a gate clone that an earlier form of the stage placed on estimated wires
+took 142 ps once routed. Where a path stays under the setup margin after that and has at
+least 20 ps of wire to one input on a net of eight loads or more, that input gets a
+``BUFx12f`` of its own beside the net's driver, so the long wire carries one load. In the
+release 1.1 run the footprint repair left ``pc_req_ready`` at -0.9 ps: the core reset's
+fan-out reached the output's AND gate over 81 um of a 55-load net, with 70 ps of wire and
+210 ps of slew. New nets have no parasitics until they are routed, so the final extraction
+judges the gain. Only new and resized cells move in legalisation. The
 wiring of every net whose pins, cells or places changed is taken out, and the changes are
 routed incrementally. The stage writes that database as ``eco_repaired.odb`` and
 ``flow/eco_route.sh`` runs the detailed router on it in a session of its own
