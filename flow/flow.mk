@@ -122,13 +122,14 @@ STREAM_LEFS := $(ASAP7)/lef/asap7_tech_1x_201209.lef \
     $(ASAP7)/lef/fakeram_256x64.lef $(ASAP7)/lef/fakeregfile_128x64.lef
 STREAM_GDS := $(foreach vt,L R SL,$(ASAP7)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
-.PHONY: scan cts grt route eco final gds
+.PHONY: scan cts grt route eco eco_fix final gds
 
 scan: $(FLOW_DIR)/scan.odb
 cts: $(FLOW_DIR)/cts.odb
 grt: $(FLOW_DIR)/grt.odb
 route: $(FLOW_DIR)/route.odb
 eco: $(FLOW_DIR)/eco.odb
+eco_fix: $(FLOW_DIR)/eco_fix.odb
 final gds: $(FLOW_DIR)/final.gds
 
 $(FLOW_DIR)/scan.inputs: $(FLOW_DIR)/place.odb flow/scan.tcl $(FLOW_COMMON) $(FLOW_SDC) FORCE
@@ -174,7 +175,20 @@ $(FLOW_DIR)/eco.odb: $(FLOW_DIR)/eco.inputs
 	$(OPENROAD) -no_init -no_splash -exit flow/eco.tcl 2>&1 | tee $(FLOW_DIR)/eco.log; exit $${PIPESTATUS[0]}
 	STAGE_DIR=$(FLOW_DIR) OPENROAD="$(OPENROAD)" flow/eco_route.sh 2>&1 | tee -a $(FLOW_DIR)/eco.log; exit $${PIPESTATUS[0]}
 
-$(FLOW_DIR)/final.inputs: $(FLOW_DIR)/eco.odb flow/finish.tcl $(FLOW_COMMON) $(FLOW_SDC) FORCE
+# Fixes on the routed ECO against its own extraction: slew of the ECO's new nets and clock
+# slew at the typical corner (flow/eco_fix.tcl)
+$(FLOW_DIR)/eco_fix.inputs: $(FLOW_DIR)/eco.odb flow/eco_fix_check.tcl flow/eco_fix.tcl flow/eco_route.sh flow/eco_route.tcl $(FLOW_COMMON) $(FLOW_SDC) FORCE
+	$(inputs_hash)
+
+$(FLOW_DIR)/eco_fix.odb: $(FLOW_DIR)/eco_fix.inputs
+	@echo "flow: fixes on the ECO's routed database"
+	rm -rf $(FLOW_DIR)/fix
+	$(OPENROAD) -no_init -no_splash -exit flow/eco_fix_check.tcl 2>&1 | tee $(FLOW_DIR)/eco_fix.log; exit $${PIPESTATUS[0]}
+	$(OPENROAD) -no_init -no_splash -exit flow/eco_fix.tcl 2>&1 | tee -a $(FLOW_DIR)/eco_fix.log; exit $${PIPESTATUS[0]}
+	STAGE_DIR=$(FLOW_DIR)/fix OPENROAD="$(OPENROAD)" flow/eco_route.sh 2>&1 | tee -a $(FLOW_DIR)/eco_fix.log; exit $${PIPESTATUS[0]}
+	cp $(FLOW_DIR)/fix/eco.odb $@
+
+$(FLOW_DIR)/final.inputs: $(FLOW_DIR)/eco_fix.odb flow/finish.tcl $(FLOW_COMMON) $(FLOW_SDC) FORCE
 	$(inputs_hash)
 
 $(FLOW_DIR)/final.odb: $(FLOW_DIR)/final.inputs
