@@ -3,28 +3,32 @@ Dalhousie-BFM Back End
 =========================
 
 The back end takes the placed database through scan stitching, the clock tree, routing, an
-ECO on the routed database and fill to the final database, DEF and GDS. Each stage is one
+ECO on the routed database, a fix stage on the routed ECO and fill to the final database, DEF
+and GDS. Each stage is one
 OpenROAD script that reads the previous stage's database from ``build/flow`` and writes its
 own, so you can restart the flow at any stage.
 
-=============== ========================= ================= ============================================
-Target          Script                    Reads             Writes
-=============== ========================= ================= ============================================
-``gpl``         ``flow/gpl.tcl``          ``pdn.odb``       ``gpl.odb``
-``place``       ``flow/place.tcl``        ``gpl.odb``       ``place.odb``, ``place_report.txt``
-``scan``        ``flow/scan.tcl``         ``place.odb``     ``scan.odb``, ``scan_chains.txt``
-``cts``         ``flow/cts.tcl``          ``scan.odb``      ``cts.odb``, ``cts_report.txt``
-``grt``         ``flow/grt.tcl``          ``cts.odb``       ``grt.odb``, ``congestion.rpt``
-``route``       ``flow/route.tcl``        ``grt.odb``       ``route.odb``, ``route_drc.rpt``
-(extraction)    ``flow/route_spef.tcl``   ``route.odb``     ``route.spef``
-``eco``         ``flow/eco.tcl``,         ``route.odb``,    ``eco_repaired.odb``, ``eco.odb``,
-                ``flow/eco_route.sh``,    ``route.spef``    ``eco_drc.rpt``
+=============== ============================ ================= ============================================
+Target          Script                       Reads             Writes
+=============== ============================ ================= ============================================
+``gpl``         ``flow/gpl.tcl``             ``pdn.odb``       ``gpl.odb``
+``place``       ``flow/place.tcl``           ``gpl.odb``       ``place.odb``, ``place_report.txt``
+``scan``        ``flow/scan.tcl``            ``place.odb``     ``scan.odb``, ``scan_chains.txt``
+``cts``         ``flow/cts.tcl``             ``scan.odb``      ``cts.odb``, ``cts_report.txt``
+``grt``         ``flow/grt.tcl``             ``cts.odb``       ``grt.odb``, ``congestion.rpt``
+``route``       ``flow/route.tcl``           ``grt.odb``       ``route.odb``, ``route_drc.rpt``
+(extraction)    ``flow/route_spef.tcl``      ``route.odb``     ``route.spef``
+``eco``         ``flow/eco.tcl``,            ``route.odb``,    ``eco_repaired.odb``, ``eco.odb``,
+                ``flow/eco_route.sh``,       ``route.spef``    ``eco_drc.rpt``
                 ``flow/eco_route.tcl``
-``final``       ``flow/finish.tcl``,      ``eco.odb``       ``final.odb``, ``final.def``, ``final.v``,
-                ``flow/stream.py``                          ``final.spef``, ``final.gds``
-``views``       ``flow/views.tcl``        ``final.odb``,    the hand-off views
-                                          ``final.spef``
-=============== ========================= ================= ============================================
+``eco_fix``     ``flow/eco_fix_check.tcl``,  ``eco.odb``       ``fix/eco.spef``, ``fix/eco_repaired.odb``,
+                ``flow/eco_fix.tcl``,                          ``eco_fix.odb``
+                ``flow/eco_route.sh``
+``final``       ``flow/finish.tcl``,         ``eco_fix.odb``   ``final.odb``, ``final.def``, ``final.v``,
+                ``flow/stream.py``                             ``final.spef``, ``final.gds``
+``views``       ``flow/views.tcl``           ``final.odb``,    the hand-off views
+                                             ``final.spef``
+=============== ============================ ================= ============================================
 
 ``make final`` (or ``make gds``) builds everything up to the GDS. A stage is rebuilt only
 when the content of its inputs changes, as in the stages before placement. Detailed routing
@@ -190,7 +194,25 @@ wiring of the nets on every pin named so far taken out, up to four attempts, and
 flow on any other failure. Every net keeps its route guides in the database, so the router
 routes those nets from them. Run again in the same session instead, the router routed the
 whole die anew (16,725 markers after its first pass against 632 in the first attempt).
-The final stage fills the ECO's database.
+The final stage fills the fix stage's database.
+
+Fix stage on the routed ECO
+===========================
+
+The ECO repairs against the routed parasitics, but the nets that it adds have none until they
+are routed, and the flow's repair reads only the slow and fast corners. In the release 1.1
+run's first sign-off, one of the ECO's hold buffers (``hold14608``, an ``HB4xp67`` on the
+address of bank 0's three macros) had 384.5 ps of slew at SS against 320 ps, and 14 of the
+15 registers behind ``clkbuf_4_12_0`` of the store's write-word gate saw up to 63.7 ps of clock
+slew at TT against the sign-off's 60 ps, since that buffer stood about 50 um from them.
+``flow/eco_fix_check.tcl`` extracts the routed ECO in a session of its own at the typical
+corner and lists each clock buffer that drives a register clock pin over 55 ps there.
+``flow/eco_fix.tcl`` then reads the ECO database with that extraction at both corners, puts a
+``BUFx6f`` beside the driver of each net with a pin over its slew limit, moves each listed
+clock buffer to the middle of its sinks, legalizes only those cells, takes out the wiring of
+the changed nets and writes ``fix/eco_repaired.odb``, which ``flow/eco_route.sh`` routes as in
+the ECO stage. On the release database the check found exactly the two cases that the
+sign-off had found.
 
 Routing and fill
 ================
@@ -218,7 +240,38 @@ cells. Any other empty cell, or a layout without vias, stops the stream.
 Results
 =======
 
-The figures in this section are the closure run's (runs/closure-run.rst), the frozen RTL
+Release 1.1 run
+---------------
+
+The release 1.1 RTL through the flow as committed at 45007d6 (runs/release-1.1.rst), in one
+build folder that started empty. Wall times are from the stages' output files; the ECO's ran
+beside a scratch copy of the same stage and took longer for it.
+
+======================= ========== ========= ========= ==========================================
+Stage                   Wall time  Setup SS  Hold FF   Result
+======================= ========== ========= ========= ==========================================
+synthesis to placement  15 min     -5.9      -         50,604 cells, 55%
+scan stitching          2 min      -         -         8 chains, 7,240 flops
+clock tree              7 min      +10.4     +10.0     911 hold buffers, 56%
+global route            4 min      +7.1      +10.0     479,183 um, no overflow
+detailed route          45 min     -51.4     -8.4      no marker after the 7th iteration, 380,616 um
+ECO                     76 min     +5.4      +9.8      34 flavour swaps, 1 split load, 69 hold
+                                                       buffers; routed in the 3rd attempt
+fix stage               28 min     +4.8      +3.8      1 slew buffer, 1 clock buffer moved; no marker
+fill, final views, GDS  5 min      +4.8      +3.8      every row site filled
+======================= ========== ========= ========= ==========================================
+
+Slack is in ps as in the table below; the detailed route row is the ECO's reading of the
+routed extraction before repair. The sign-off then read +4.8 ps of setup at SS and +3.8 ps of
+hold at FF. On the routed and extracted database the clock tree report gives 331.1 ps of
+insertion and 78.3 ps of skew at SS and 230.2 ps and 60.5 ps at FF, SRAM clock pins included;
+the earliest sink at SS is the core reset synchronizer (252.8 ps), whose early clock is
+deliberate. The SLVT share is 1.6% (856 of 52,329 standard cells).
+
+Closure run
+-----------
+
+The figures below are the closure run's (runs/closure-run.rst), the frozen RTL
 through the flow as committed. The earlier passes are runs/backend-first-pass.rst and
 runs/backend-second-pass.rst.
 

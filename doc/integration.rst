@@ -171,14 +171,15 @@ The static drop limit is 3% of the supply on each rail at the typical corner (21
 It is the block's own share, measured by the sign-off's ir check with each net fed at its M9
 pins as ideal sources, at the workload's power. Each SRAM macro draws its own Liberty power
 plus the 4 mW that the requirements give it (7.0 mW a store macro and 9.9 mW the report buffer
-in release 1.0), so the macros carry more than 4 mW each in this figure.
+in release 1.0; 1.1's gated macros draw less Liberty power), so the macros carry more than
+4 mW each in this figure.
 
-========= ==================================== =========================================
-Rail      Closure run                          First whole sign-off run
-========= ==================================== =========================================
-VDD       1.87% (13.1 mV)                      2.03% (14.2 mV)
-VSS       2.04% (14.3 mV)                      1.83% (12.8 mV)
-========= ==================================== =========================================
+========= ====================== ==================================== =========================================
+Rail      Release 1.1 run        Closure run (release 1.0)            First whole sign-off run
+========= ====================== ==================================== =========================================
+VDD       1.13% (7.9 mV)         1.87% (13.1 mV)                      2.03% (14.2 mV)
+VSS       1.49% (10.4 mV)        2.04% (14.3 mV)                      1.83% (12.8 mV)
+========= ====================== ==================================== =========================================
 
 The drop in your grid up to the straps adds to the block's own, so your grid must keep its
 drop within what your supply tolerance leaves after the block's 3%, at each of the three
@@ -313,7 +314,11 @@ Power
 
 The block's power at TT is measured by the sign-off's power check on the final netlist with
 its parasitics, on the activity of the bench's sustained workload (four back-to-back 64-tone
-two-column reports) at the 941 ps period. It is 87.5 mW for each copy in the closure run:
+two-column reports) at the 941 ps period. Release 1.1 measures 55.4 mW for each copy (release
+1.1 run): 10.7 mW in the standard cells (2.8 mW in the clock network, 4.5 mW in the registers
+and 3.4 mW in the other logic), 4.6 mW from the ten SRAM macros' own Liberty, whose clocks are
+now gated, and 40 mW that the sign-off adds at 4 mW a macro. Release 1.0 was 87.5 mW in the
+closure run:
 14.7 mW in the standard cells (4.3 mW in the clock network, 6.6 mW in the registers and
 3.8 mW in the other logic), 32.8 mW from the ten SRAM macros' own Liberty (2.99 mW a store
 macro and 5.85 mW the report buffer, nearly all of it in their clock pins) and 40 mW that the

@@ -52,3 +52,10 @@ passed on the same database.
 The same ``.ci/run`` in a fresh clone of 3e5eb8e, which has the same flow, ran beside a
 whole sign-off run with ``--release`` and a ``make views`` and took 1,275 s (21.3 minutes),
 exit 0.
+
+Release 1.1
+===========
+
+``.ci/run`` in a fresh clone of commit 58ccc11, with ``HOME`` empty, ended ``make check`` with
+exit 0 in 753 s (12.6 minutes), beside the first stages of the release 1.1 run (synthesis to
+the clock tree), whose synthesis and placement then used about four cores.

@@ -138,20 +138,23 @@ At 1.345 pJ on each clock transition (two an edge), that is about 4.6 mW of SRAM
 power over the run, leakage included, against 32.8 mW in release 1.0, which the sign-off's
 power check on the routed trial confirms (4.607 mW).
 
-Still open
-==========
+Left open by the trials
+=======================
 
-* Standard-cell area: the best trial stands at about 7,837 um2 at the clock tree, above the
-  7,700 um2 aim, and the later stages add to it (16 um2 in release 1.0).
+The release 1.1 run (runs/release-1.1.rst) took up these points; this list is as the trials
+left them.
+
+* Standard-cell area: the best trial stood at about 7,837 um2 at the clock tree, above the
+  7,700 um2 target, and the later stages add to it (16 um2 in release 1.0). The release run
+  ended at 7,867 um2 at its first sign-off.
 * The SRAM clocks arrive with the late registers (up to 363 ps estimated with the pin
   buffers, and the latest sink at FF on the routed trial), so the SRAM inputs still need hold
-  repair.
-  The register tree's leaf inputs see the edge at 265 to 292 ps, and a gate with its buffer
-  adds two stages where a register has one; an earlier SRAM clock needs a branch of its own
-  from the tree's upper levels (the level-1 nets arrive at about 235 ps).
-* The ECO stage stops on DRT-1231 (a pin without an access point) on an untouched net, and
-  does not yet recover from it.
-* Setup: -21.3 ps after repair at global route and -7.0 ps after the ECO, on the core reset's
-  fan-out, short of release 1.0's +12.7 ps. The reset synchronizer's flop sees the clock at
-  306 ps, late in the tree; an earlier clock at that flop, or the registered reset copies of
-  runs/rtl-freeze.rst, would give the fan-out more of the cycle.
+  repair. The register tree's leaf inputs see the edge at 265 to 292 ps, and a gate with its
+  buffer adds two stages where a register has one; an earlier SRAM clock needs a branch of its
+  own from the tree's upper levels (the level-1 nets arrive at about 235 ps).
+* The ECO stage stopped on DRT-1231 (a pin without an access point) on an untouched net. The
+  stage now routes each attempt in a session of its own; in the release run it met DRT-1231
+  twice and routed in its third attempt.
+* Setup: -21.3 ps after repair at global route and -7.0 ps after the ECO in trial 2, on the
+  core reset's fan-out. With the reset synchronizer's earlier clock (trial 3), the release run
+  reached +7.1 ps at global route; its routed database read -51.4 ps before the ECO.

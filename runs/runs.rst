@@ -39,6 +39,14 @@ sign-off run 2 (whole)    sign-off        +12.7     0         +9.8 FF  -        
 1.1 trial 2, placement    placement       -5.9      -71.1     -        -          -      50,604 cells, 55%
 1.1 trial 2, clock tree   clock tree      +9.6      0         +9.2 FF  -          -      897 hold buffers, 7,837 um2 cells
 1.1 trial 2, global route global route    -21.3     -144.8    +10.0 FF 0          -      481,243 um
+1.1 release, placement    placement       -5.9      -71.1     -        -          -      50,604 cells, 55%
+1.1 release, clock tree   clock tree      +10.4     0         +10.0 FF -          -      911 hold buffers, 56%
+1.1 release, global route global route    +7.1      0         +10.0 FF 0          -      479,183 um
+1.1 release, detailed     detailed route  -51.4     -1,788    -8.4 FF  0          0      380,616 um
+1.1 release, ECO          final           +5.4      0         +9.8 FF  0          0      69 hold buffers, 1 split
+1.1 release, sign-off 1   sign-off        +5.4      0         +9.8 FF  -          0      FAIL, 7,867 um2 cells
+1.1 release, fix stage    final           +4.8      0         +3.8 FF  0          0      1 buffer, 1 clock move
+1.1 release, sign-off 2   sign-off        +4.8      0         +3.8 FF  -          0      PASS, 7,867 um2 cells
 ========================= =============== ========= ========= ======== ========== ====== =================
 
 Place 1 used a stand-in extractor and no setup repair, and its worst paths all started at the
@@ -63,7 +71,11 @@ flow's own extraction (``final_report.txt``): the fast corner's hold is -2.2 ps 
 endpoint (into the report buffer macro), and its DRC column is the router's six markers,
 which the floorplan causes. Area is cells and macros; the percentage is of the core.
 
-The release 1.1 trial rows are described in runs/release-1.1-trials.rst. Its clock tree row is
+The release 1.1 trial rows are described in runs/release-1.1-trials.rst, and the release rows
+in runs/release-1.1.rst: up to global route the flow's own estimates, the detailed route row
+the ECO's reading of the routed extraction before repair, the ECO and fix stage rows the final
+stage's extraction, and the sign-off rows ``make signoff SIGNOFF_ARGS=--record`` (sign-off 1
+failed ``electrical`` and ``clocks``; sign-off 2 is the release's). Its clock tree row is
 clock tree D with the delay cells, and its global route row clock tree D without them.
 
 Sign-off run 1 is ``signoff run signoff/bfm.toml -j 8 --record`` on back end 3's layout

@@ -10,7 +10,7 @@ three times in the SoC.
 
 ![Routed layout](runs/layout_routed.png)
 
-The routed layout of release 1.0 (the closure run's final database): wiring on M3 to M7 in
+The routed layout of release 1.1 (the release 1.1 run's final database): wiring on M3 to M7 in
 pale colours and the M9 supply straps in grey, with the floorplan drawn over it. The store's
 nine SRAM macros stand in three-high columns on the east, each framed and named by bank and
 slice, and the report buffer stands at the north. Each coloured outline encloses the area
@@ -25,31 +25,75 @@ ended `SIGNOFF PASS bfm: 30 passed; not applicable: frozen, antenna, rebuilt, le
 (runs/closure-run.rst). Release 1.0 stays buildable from its commit, and the targets table
 below gives its figures.
 
-**Release 1.1 is in progress on this branch** and is not signed off. It recovers power and
-area without giving away margin: clock gates for the SRAM macros and for the register groups
-that the workload seldom writes (runs/rtl-freeze.rst, from the baseline in
-runs/power-area-baseline.rst), tests for the gates (design review finding R11), a flow with
-timing-driven placement, scan chains ordered by clock net and delay cells for hold, and the
-release review's corrections to the hand-off views. Trial runs are recorded in
-runs/release-1.1-trials.rst. The release run, one `make signoff` from an empty build folder,
-has not been made.
+**Release 1.1** is the layout of the release 1.1 run, with the flow of commit 45007d6
+(runs/release-1.1.rst): the RTL with clock gates for the SRAM macros and for the register
+groups that the workload seldom writes (runs/rtl-freeze.rst, from the baseline in
+runs/power-area-baseline.rst), tests for the gates (design review finding R11), and a flow with
+timing-driven placement, scan chains ordered by clock net, delay cells for hold, an earlier
+clock for the core reset synchronizer, an ECO that routes in sessions of its own and a fix
+stage on the routed ECO. On that layout `make signoff` ended `SIGNOFF PASS bfm: 29 passed; not
+applicable: frozen, antenna, rebuilt, levels, record` in both modes at SS, TT and FF, with the
+project's own post-layout scripts passing on the same database; and `signoff run
+signoff/bfm.toml --release` on the same database ended `SIGNOFF PASS bfm: 30 passed; not
+applicable: frozen, antenna, rebuilt, levels`. It meets the power, SRAM power, cell power and
+wire targets of the release and misses three: standard-cell area, and setup and hold against
+release 1.0's margins (Open items). Trial runs are recorded in runs/release-1.1-trials.rst.
 
-| Figure | Release 1.0 | Release 1.1 so far | Aim |
+| Figure | Release 1.0 | Release 1.1 | Release 1.1 target |
 |---|---|---|---|
-| Total power at TT, `test=workload` | 87.5 mW | 55.4 mW (sign-off power check on trial 2's routed database) | at most 75.0 mW |
-| SRAM power from their Liberty | 32.8 mW | 4.6 mW (same run; 40 mW added at 4 mW a macro on top) | at most 20.0 mW |
-| Standard-cell power | 14.7 mW | 10.7 mW: clock network 2.8, registers 4.5, other logic 3.5 (same run) | at most 14.7 mW |
-| Standard-cell area | 8,190 um2 | 7,837 um2 at the clock tree (trial 2, delay cells) | at most 7,700 um2 |
-| Wire length | 525,420 um (632,304 at global route) | 382,689 um routed (trial 2; 481,243 at global route) | at most 450,000 um |
-| Setup at SS, hold at FF | +12.7 ps, +9.8 ps | -7.0 ps, +10.0 ps after the ECO, flow's own extraction (trial 2) | no less than 1.0's |
-| Clock insertion and skew, routed, SRAM pins included | 319.5 / 70.4 ps SS, 228.8 / 65.4 ps FF | 319.6 / 60.4 ps SS, 222.9 / 53.6 ps FF (trial 2) | 350 and 80 ps |
+| Total power at TT, `test=workload` | 87.5 mW | 55.4 mW | at most 75.0 mW: met |
+| SRAM power from their Liberty | 32.8 mW | 4.6 mW (the sign-off adds 40 mW more, 4 mW a macro) | at most 20.0 mW: met |
+| Standard-cell power | 14.7 mW | 10.7 mW: clock network 2.8, registers 4.5, other logic 3.4 | at most 14.7 mW: met |
+| Standard-cell area (`cell_area_um2`) | 8,190 um2 | 7,867 um2 | at most 7,700 um2: **missed** |
+| Wire length | 525,420 um | 380,818 um | at most 450,000 um: met |
+| Setup slack at SS | +12.7 ps | +4.8 ps | no less than 1.0's: **missed** |
+| Hold slack at FF | +9.8 ps | +3.8 ps | no less than 1.0's: **missed** |
+| Requirements' targets, outline, locked limits | met, SIGNOFF PASS | met, SIGNOFF PASS in both modes | met |
+
+Figures are the release 1.1 run's sign-off (`runs/signoff.csv`); release 1.0's are its sign-off
+run 2.
 
 ## Targets
+
+### Release 1.1
+
+Figures on the layout are from the release 1.1 run (runs/release-1.1.rst): the sign-off run
+that ends `make signoff SIGNOFF_ARGS=--record` at 45007d6, whose main figures are in
+`runs/signoff.csv`, and the project's own scripts in the same make run.
+
+| Target | Limit | Release 1.1 | Release 1.0 |
+|---|---|---|---|
+| Throughput: four MU two-column reports stored | 2,400 cycles at two engines | 1,995 cycles | 1,995 cycles |
+| Testbench runs | all pass | all pass on the RTL, and on the synthesized and final netlists (`bench`, `gatesim`) | 12 of 12, same |
+| Line and branch coverage | 90% | 99.2% and 98.8% | 99.1% and 98.8% |
+| Mutants caught | 26 of 30 and 14 of 20 | 26 of 30 and 19 of 20 (survivors under Open items) | 27 of 30 and 20 of 20 |
+| Core clock, setup | 941 ps at SS | +4.8 ps at SS (core reset fan-out into engine 0's lane registers); shift mode +793.1 ps | +12.7 ps |
+| Hold | 0 ps at every corner, both modes | +3.8 ps at FF in both modes (`cmp_new` into bank 1's write data), +17.2 ps at TT | +9.8 ps |
+| Slew, capacitance, fanout | Liberty's | no pin over at any corner in either mode | same |
+| Routing | no marker | no marker, open or short | same |
+| DRC | no class beyond a stock block's | passes on 166 distinct windows of 330 over five draws; 20,738 markers in 16 rules that stock blocks also break are not judged (whole run's draw) | 132 windows over two draws |
+| LVS | clean | passes (metal and vias traced to every pin; the kit has no device-level deck) | same |
+| Port budgets | MAC 424 ps, precoder 376 ps, register port 2.0 ns | in the constraints; port skew 28.8 ps against 47.1 ps at SS | 36.8 ps |
+| Clock insertion and skew | 350 ps and 80 ps | 331.1 / 78.3 ps at SS, 230.2 / 60.5 ps at FF, routed and extracted, SRAM clock pins included (`scripts/clock_tree_report.tcl`); the earliest sink at SS is the core reset synchronizer, given an early clock | 319.5 / 70.4 ps SS, 228.8 / 65.4 ps FF |
+| Clock pin slew at TT | 60 ps | 46.4 ps | passed |
+| SLVT share of cells | 32% | 1.6% (856 of 52,329 standard cells) | 1.1% |
+| Static IR drop per rail | 3% | 1.13% on VDD (7.9 mV), 1.49% on VSS (10.4 mV); each SRAM macro at its Liberty power plus 4 mW (an estimate) | 1.87% and 2.04% |
+| Power | (reported) | 55.4 mW at TT on the workload run: 10.7 mW in the standard cells, 4.6 mW from the SRAM macros' Liberty and 40 mW that the sign-off adds at 4 mW a macro (an estimate) | 87.5 mW |
+| Outline | 3:2 die at 53% starting utilization, at most 29,810.1 um2 | die 211.410 x 140.940 um, core 200.610 x 130.140 um, 55.8% used at the end | same outline |
+| Scan chains | eight, one clock each | 8 chains (7 x 1,022 to 1,023 flops on `clk_core`, 82 on `clk_reg`), shift simulation passes on the final netlist | same |
+| Control outputs after each reset | never unknown | no unknown in the four-state simulation | same |
+| CI time | about 20 minutes | 12.6 minutes in a clean clone beside the release run's first stages (commit 58ccc11) | 17.1 minutes |
+
+The named risk paths have +525.3 ps (the store's three-bank read mux, an estimate), +37.1 ps
+(the change total's accumulate loop) and +4.8 ps (the engines' lanes, now on the reset
+fan-out) of setup slack at SS (`scripts/risk_paths.tcl` in the release 1.1 run).
+
+### Release 1.0
 
 The table gives release 1.0. Figures on the layout are from the closure run at commit 3eb60be: `make gds` and then
 `make signoff SIGNOFF_ARGS=--record` in one build folder that started empty this session
 (runs/closure-run.rst). "Sign-off run 2" is that make target's `signoff run signoff/bfm.toml
--j 8 --record`, whose main figures are in `runs/signoff.csv`.
+-j 8 --record`, whose main figures were in `runs/signoff.csv` at release 1.0.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -109,8 +153,9 @@ fresh clone with an empty `HOME`, `.ci/run` took 17.1 minutes on an idle machine
 minutes beside a sign-off run (runs/ci-time.rst).
 
 `make signoff` rebuilds the block from a clean checkout to GDS: placement, scan stitching, the
-clock tree, global and detailed routing, an ECO stage on the routed database, fill and the GDS
-(about three and a half hours on this machine, about half of it in the two detailed routes).
+clock tree, global and detailed routing, an ECO stage on the routed database, a fix stage on
+the routed ECO (slew of the ECO's new nets, clock slew at the typical corner), fill and the GDS
+(about three and a half hours on this machine, most of it in the detailed routes).
 It then runs the project's own post-layout scripts (the floorplan check on the final database,
 clock insertion and skew at SS and FF, SLVT share, the scan shift simulation on the final
 netlist, the four-state reset check and the risk-path report), writes the hand-off views
@@ -144,18 +189,20 @@ repository.
 
 ## Open items
 
-Nothing that the sign-off judges is open. These are the limits of what was run:
+Nothing that the sign-off judges is open. Release 1.1 misses three of its own targets (area, setup and hold against 1.0), listed below with the limits of what was run:
 
 | Item | Status |
 |---|---|
-| DRC coverage | The deck runs on a sample of 66 of the die's 330 windows. Two draws passed (the default and `--seed 2`), so 132 windows were checked and the rest were not. |
+| DRC coverage | The deck runs on a sample of 66 of the die's 330 windows. On the release 1.1 layout five draws passed (the whole run's and `--seed 2` to `--seed 5`), which `scripts/drc_windows.py` counts as 166 distinct windows; the other 164 were not checked. Release 1.0 had two draws, 132 windows. |
 | SRAM views | The store and report buffer macros are the kit's abstract views (fixed read time, setup and hold, one view for every corner, no layout, 4 mW each), so paths into and out of them, the power and the static drop are estimates. |
-| Hold margin at the top | Hold is met by 9.8 ps at FF inside the block. Flat timing of a block inside its top can read a few ps worse, so the SoC's own flat run must check the paths into and out of each copy (integration guide, section Hand-off views). |
+| Hold margin at the top | Hold is met by +3.8 ps at FF inside the block (release 1.1; 9.8 ps in 1.0). Flat timing of a block inside its top can read a few ps worse, so the SoC's own flat run must check the paths into and out of each copy (integration guide, section Hand-off views). |
 | Mutant survivors | Release 1.0: 3 of 30 survived (`u_extractor.keep_2`, a lane reset seen only through `u_store.compare_valid`, a lane's `a_group` bit); its README said that tb/README.rst traced them, which it did not. On the 1.1 RTL, 4 of 30 and 1 of 20 in control logic survive (`keep_2`, the `compare_valid` reset, and three in the report buffer's clock gates that change only its clock pins while a port is idle); tb/README.rst, section Mutant survivors, traces each. |
 | Reset distribution | A registered copy of the core reset for each unit was prepared against sign-off run 1's worst paths but not taken: it moves the core's release by a cycle, which the bench's reset model rejects, and the closure run's worst paths are elsewhere (runs/rtl-freeze.rst, runs/closure-setup.rst). |
 | Flat timing across a hierarchy | not applicable: the design is one flat level |
-| Release 1.1 run | Not made. The release needs one `make signoff` from an empty build folder, then `--record`, `--release` and further DRC draws on the 1.1 layout until at least half of the 330 windows are checked. |
-| Release 1.1 area | The best trial stands at 7,837 um2 of standard cells at the clock tree, above the 7,700 um2 aim (runs/release-1.1-trials.rst). Power recovery by `repair_timing -recover_power` did not finish a pass in 20 minutes, and the kit flow's area mapping gave more logic, so neither is in the flow. |
+| Release 1.1 run | Signed off and released (runs/release-1.1.rst). Made in one build folder that started empty, in three parts: after its ECO stage (one endpoint at -0.9 ps) and after its first sign-off (`electrical` and `clocks` failed), the flow was changed and `make signoff` redid the stages whose inputs had changed (runs/release-1.1.rst). |
+| Release 1.1 area | **Missed**: 7,867 um2 of standard cells at sign-off against the 7,700 um2 target (8,190 in 1.0). Power recovery by `repair_timing -recover_power` did not finish a pass in 20 minutes, and the kit flow's area mapping gave more logic, so neither is in the flow (runs/release-1.1-trials.rst). |
 | Release 1.1 SRAM clocks | The gated SRAM clocks arrive with the late registers (the latest sink at FF on the routed trial), so the SRAM inputs still take hold buffers. An earlier SRAM clock needs a branch of its own from the tree's upper levels (runs/release-1.1-trials.rst). |
-| Release 1.1 ECO | Trial 2's ECO stopped in its detailed route with DRT-1231 (`sta_aid[53]_reg/SE` has no access point) on a net that the repair had not touched. A second route in the same session, with that net's wiring taken out, routed the whole die anew, so the ECO stage now routes in a session of its own for each attempt (`flow/eco_route.sh`, up to four). Trial 3 in runs/release-1.1-trials.rst records the test of that retry on trial 2's routed database. |
-| Release 1.1 setup | Trial 2 ended the ECO at -7.0 ps of setup at SS (flow's extraction) on the core reset's fan-out, short of release 1.0's +12.7 ps; its reset synchronizer saw the clock late in the tree (306 ps routed). The clock tree stage now gives that flop two buffers of its own on the first-level net (287.0 ps against 342.2 ps estimated, no earlier than the earliest register less 10 ps), and on trial 2's scan database global route then ended at +7.1 ps after repair instead of -21.3 ps (trial 3). Trial 3's detailed route ended with no violation after four iterations (380,556 um of wire); its ECO and sign-off were not run before the release run. |
+| Release 1.1 ECO | The ECO's detailed route met DRT-1231 on a pin of an untouched net twice in the release run and routed in its third attempt (`flow/eco_route.sh`). Each attempt finds one more such pin, each costing a route of about 20 minutes, and the stage stops after four; a fourth attempt that routes every net again from its guides was written but not run or committed. |
+| Release 1.1 hold | **Missed** against release 1.0: +3.8 ps at FF against +9.8 ps (a pass of the sign-off's 0 ps). The fix stage moved the clock buffer of 14 `cmp_new` registers to the middle of its sinks, which met the clock slew limit and made their clock earlier, and the paths from them into bank 1's write data lost about 6 ps; nothing repairs hold after the fix stage. |
+| Flow code | `flow/eco_fix.tcl` repeats `flow/eco.tcl`'s net signatures, legalisation of the changed cells and rerouting of the changed nets. Moving them into `flow/common.tcl` changes the ECO stage's inputs, so it waits for the next whole run. |
+| Release 1.1 setup | **Missed** against release 1.0: +4.8 ps at SS against +12.7 ps (a pass of the sign-off's 0 ps). The worst path is the core reset's fan-out into engine 0's lane registers: the ECO's slew repair put a `BUFx16f` (RVT) on the reset net `net12153`, 60 um from a `BUFx8` that the new net then reached over a long wire (148.8 ps for that stage), which the ECO could not see because new nets have no parasitics until they are routed. A second ECO round on the routed ECO, or slew repair by sizing the driver, was not tried. |
