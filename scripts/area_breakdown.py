@@ -124,8 +124,8 @@ def main():
         else:
             loads[net].append((instance, pin))
     holds = [name for name in standard if klass[name] == "hold"]
-    if any(not master[name].startswith("BUF") for name in holds):
-        fail("a cell named as a hold buffer is not a buffer")
+    if any(not master[name].startswith(("BUF", "HB")) for name in holds):
+        fail("a cell named as a hold buffer is not a buffer or delay cell")
 
     def ends(head, members):
         """Pins where a chain of hold buffers ends, followed on through logic to the registers it feeds."""
