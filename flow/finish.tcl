@@ -2,7 +2,7 @@
 
 source flow/common.tcl
 set stage_dir [expr {[info exists ::env(STAGE_DIR)] ? $::env(STAGE_DIR) : $build}]
-read_db $stage_dir/eco_fix.odb
+read_db $stage_dir/eco_timing.odb
 set block [ord::get_db_block]
 
 # Fill every row after routing. Decap cells carry M1 that can clash with the wires, so

@@ -122,7 +122,7 @@ STREAM_LEFS := $(ASAP7)/lef/asap7_tech_1x_201209.lef \
     $(ASAP7)/lef/fakeram_256x64.lef $(ASAP7)/lef/fakeregfile_128x64.lef
 STREAM_GDS := $(foreach vt,L R SL,$(ASAP7)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
-.PHONY: scan cts grt route eco eco_fix final gds
+.PHONY: scan cts grt route eco eco_fix eco_timing final gds
 
 scan: $(FLOW_DIR)/scan.odb
 cts: $(FLOW_DIR)/cts.odb
@@ -130,6 +130,7 @@ grt: $(FLOW_DIR)/grt.odb
 route: $(FLOW_DIR)/route.odb
 eco: $(FLOW_DIR)/eco.odb
 eco_fix: $(FLOW_DIR)/eco_fix.odb
+eco_timing: $(FLOW_DIR)/eco_timing.odb
 final gds: $(FLOW_DIR)/final.gds
 
 $(FLOW_DIR)/scan.inputs: $(FLOW_DIR)/place.odb flow/scan.tcl $(FLOW_COMMON) $(FLOW_SDC) FORCE
@@ -167,7 +168,7 @@ $(FLOW_DIR)/route.spef: $(FLOW_DIR)/route_spef.inputs
 	@echo "flow: extraction of the routed database"
 	$(OPENROAD) -no_init -no_splash -exit flow/route_spef.tcl 2>&1 | tee $(FLOW_DIR)/route_spef.log; exit $${PIPESTATUS[0]}
 
-$(FLOW_DIR)/eco.inputs: $(FLOW_DIR)/route.odb $(FLOW_DIR)/route.spef flow/eco.tcl flow/eco_route.sh flow/eco_route.tcl $(FLOW_COMMON) $(FLOW_SDC) FORCE
+$(FLOW_DIR)/eco.inputs: $(FLOW_DIR)/route.odb $(FLOW_DIR)/route.spef flow/eco.tcl flow/eco_common.tcl flow/eco_route.sh flow/eco_route.tcl $(FLOW_COMMON) $(FLOW_SDC) FORCE
 	$(inputs_hash)
 
 $(FLOW_DIR)/eco.odb: $(FLOW_DIR)/eco.inputs
@@ -177,7 +178,7 @@ $(FLOW_DIR)/eco.odb: $(FLOW_DIR)/eco.inputs
 
 # Fixes on the routed ECO against its own extraction: slew of the ECO's new nets and clock
 # slew at the typical corner (flow/eco_fix.tcl)
-$(FLOW_DIR)/eco_fix.inputs: $(FLOW_DIR)/eco.odb flow/eco_fix_check.tcl flow/eco_fix.tcl flow/eco_route.sh flow/eco_route.tcl $(FLOW_COMMON) $(FLOW_SDC) FORCE
+$(FLOW_DIR)/eco_fix.inputs: $(FLOW_DIR)/eco.odb flow/eco_fix_check.tcl flow/eco_fix.tcl flow/eco_common.tcl flow/eco_route.sh flow/eco_route.tcl $(FLOW_COMMON) $(FLOW_SDC) FORCE
 	$(inputs_hash)
 
 $(FLOW_DIR)/eco_fix.odb: $(FLOW_DIR)/eco_fix.inputs
@@ -188,7 +189,23 @@ $(FLOW_DIR)/eco_fix.odb: $(FLOW_DIR)/eco_fix.inputs
 	STAGE_DIR=$(FLOW_DIR)/fix OPENROAD="$(OPENROAD)" flow/eco_route.sh 2>&1 | tee -a $(FLOW_DIR)/eco_fix.log; exit $${PIPESTATUS[0]}
 	cp $(FLOW_DIR)/fix/eco.odb $@
 
-$(FLOW_DIR)/final.inputs: $(FLOW_DIR)/eco_fix.odb flow/finish.tcl $(FLOW_COMMON) $(FLOW_SDC) FORCE
+# Timing round on the fixed ECO against its own extraction: setup and hold repair, with the
+# fix stage's slew and clock checks again (flow/eco_timing.tcl). The check script runs on a
+# copy of the fixed database in timing/, and writes its extraction and list to timing/fix/.
+$(FLOW_DIR)/eco_timing.inputs: $(FLOW_DIR)/eco_fix.odb flow/eco_fix_check.tcl flow/eco_timing.tcl flow/eco_common.tcl flow/eco_route.sh flow/eco_route.tcl $(FLOW_COMMON) $(FLOW_SDC) FORCE
+	$(inputs_hash)
+
+$(FLOW_DIR)/eco_timing.odb: $(FLOW_DIR)/eco_timing.inputs
+	@echo "flow: timing round on the fixed ECO's routed database"
+	rm -rf $(FLOW_DIR)/timing
+	mkdir -p $(FLOW_DIR)/timing
+	cp $(FLOW_DIR)/eco_fix.odb $(FLOW_DIR)/timing/eco.odb
+	STAGE_DIR=$(FLOW_DIR)/timing $(OPENROAD) -no_init -no_splash -exit flow/eco_fix_check.tcl 2>&1 | tee $(FLOW_DIR)/eco_timing.log; exit $${PIPESTATUS[0]}
+	STAGE_DIR=$(FLOW_DIR)/timing $(OPENROAD) -no_init -no_splash -exit flow/eco_timing.tcl 2>&1 | tee -a $(FLOW_DIR)/eco_timing.log; exit $${PIPESTATUS[0]}
+	STAGE_DIR=$(FLOW_DIR)/timing OPENROAD="$(OPENROAD)" flow/eco_route.sh 2>&1 | tee -a $(FLOW_DIR)/eco_timing.log; exit $${PIPESTATUS[0]}
+	cp $(FLOW_DIR)/timing/eco.odb $@
+
+$(FLOW_DIR)/final.inputs: $(FLOW_DIR)/eco_timing.odb flow/finish.tcl $(FLOW_COMMON) $(FLOW_SDC) FORCE
 	$(inputs_hash)
 
 $(FLOW_DIR)/final.odb: $(FLOW_DIR)/final.inputs
