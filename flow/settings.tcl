@@ -38,7 +38,7 @@ set macro_lefs [lmap name $macros {string cat $platform/lef/$name.lef}]
 set macro_libs [lmap name $macros {string cat $platform/lib/NLDM/$name.lib}]
 
 # Cells kept out of mapping and repair
-set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL*}
+set dont_use {*x1p*_ASAP7* HB*_ASAP7* SDFL* ICG* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL*}
 set synth_dont_use [concat $dont_use SDF*]
 
 set tie_high {TIEHIx1_ASAP7_75t_L H}
