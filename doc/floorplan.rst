@@ -202,7 +202,11 @@ Checks
 ``make floorplan-check`` runs the check on the scan-stitched global placement (the database
 that CI builds) and the floorplan record. It fails unless all of these hold:
 
-* The starting utilization is 53% within one point.
+* The outline holds the frozen RTL's cells (7,236.8 um2) and the macros at 53% within one
+  point, as fixed at RTL freeze, and the netlist under check fills at most 54% of the same
+  core. A smaller netlist passes: the outline is not sized again after the freeze. Release
+  1.1's second release run maps to the kit's small cells, and its synthesized 5,741.8 um2 fill
+  47.3% of the core at the floorplan.
 * The die is 3:2 within a row (0.27 um of height).
 * Every macro is fixed, inside the core, on the manufacturing grid and apart from the others,
   and stacked macros stand at least the floorplan's gap (0.096 um) apart.

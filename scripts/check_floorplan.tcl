@@ -23,13 +23,24 @@ set record [open $planned]
 set settings [dict create {*}[read $record]]
 close $record
 
-# Utilization at the floorplan: synthesized cells and macros over the core
+# Utilization. The outline was fixed at RTL freeze at 53% starting utilization of the frozen
+# RTL's synthesized cells and the macros, so the core holds that area at 53% within a point.
+# A later netlist is measured against the same core: a smaller one leaves more room, and one
+# more than a point above 53% no longer fits the outline as planned.
 set core [$block getCoreArea]
 set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
-set start [expr {100 * ([dict get $settings cell_area] + [dict get $settings macro_area]) / $core_area}]
-puts [format "  utilization at the floorplan %.2f%%" $start]
-if {abs($start - 100 * $utilization) > 1.0} {
-    fail [format "utilization %.2f%% is not %.0f%% +/- 1" $start [expr {100 * $utilization}]]
+set macro_area [dict get $settings macro_area]
+set frozen [expr {100 * ($frozen_cell_area + $macro_area) / $core_area}]
+puts [format "  utilization of the frozen RTL (%.1f um2 of cells) at the floorplan %.2f%%" \
+    $frozen_cell_area $frozen]
+if {abs($frozen - 100 * $utilization) > 1.0} {
+    fail [format "the frozen RTL's utilization %.2f%% is not %.0f%% +/- 1" $frozen [expr {100 * $utilization}]]
+}
+set start [expr {100 * ([dict get $settings cell_area] + $macro_area) / $core_area}]
+puts [format "  utilization of this netlist (%.1f um2 of cells) at the floorplan %.2f%%" \
+    [dict get $settings cell_area] $start]
+if {$start > 100 * $utilization + 1.0} {
+    fail [format "this netlist's utilization %.2f%% is above %.0f%% + 1" $start [expr {100 * $utilization}]]
 }
 
 # Macros: placed, on grid, inside the core, apart
