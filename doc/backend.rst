@@ -3,32 +3,35 @@ Dalhousie-BFM Back End
 =========================
 
 The back end takes the placed database through scan stitching, the clock tree, routing, an
-ECO on the routed database, a fix stage on the routed ECO and fill to the final database, DEF
-and GDS. Each stage is one
-OpenROAD script that reads the previous stage's database from ``build/flow`` and writes its
-own, so you can restart the flow at any stage.
+ECO on the routed database, a fix stage on the routed ECO, a timing round on the fixed ECO
+and fill to the final database, DEF and GDS. Each stage is one or a few OpenROAD scripts that
+read the previous stage's database from ``build/flow`` and write their own, so you can
+restart the flow at any stage.
 
-=============== ============================ ================= ============================================
-Target          Script                       Reads             Writes
-=============== ============================ ================= ============================================
-``gpl``         ``flow/gpl.tcl``             ``pdn.odb``       ``gpl.odb``
-``place``       ``flow/place.tcl``           ``gpl.odb``       ``place.odb``, ``place_report.txt``
-``scan``        ``flow/scan.tcl``            ``place.odb``     ``scan.odb``, ``scan_chains.txt``
-``cts``         ``flow/cts.tcl``             ``scan.odb``      ``cts.odb``, ``cts_report.txt``
-``grt``         ``flow/grt.tcl``             ``cts.odb``       ``grt.odb``, ``congestion.rpt``
-``route``       ``flow/route.tcl``           ``grt.odb``       ``route.odb``, ``route_drc.rpt``
-(extraction)    ``flow/route_spef.tcl``      ``route.odb``     ``route.spef``
-``eco``         ``flow/eco.tcl``,            ``route.odb``,    ``eco_repaired.odb``, ``eco.odb``,
-                ``flow/eco_route.sh``,       ``route.spef``    ``eco_drc.rpt``
+=============== ============================ ================== ============================================
+Target          Script                       Reads              Writes
+=============== ============================ ================== ============================================
+``gpl``         ``flow/gpl.tcl``             ``pdn.odb``        ``gpl.odb``
+``place``       ``flow/place.tcl``           ``gpl.odb``        ``place.odb``, ``place_report.txt``
+``scan``        ``flow/scan.tcl``            ``place.odb``      ``scan.odb``, ``scan_chains.txt``
+``cts``         ``flow/cts.tcl``             ``scan.odb``       ``cts.odb``, ``cts_report.txt``
+``grt``         ``flow/grt.tcl``             ``cts.odb``        ``grt.odb``, ``congestion.rpt``
+``route``       ``flow/route.tcl``           ``grt.odb``        ``route.odb``, ``route_drc.rpt``
+(extraction)    ``flow/route_spef.tcl``      ``route.odb``      ``route.spef``
+``eco``         ``flow/eco.tcl``,            ``route.odb``,     ``eco_repaired.odb``, ``eco.odb``,
+                ``flow/eco_route.sh``,       ``route.spef``     ``eco_drc.rpt``
                 ``flow/eco_route.tcl``
-``eco_fix``     ``flow/eco_fix_check.tcl``,  ``eco.odb``       ``fix/eco.spef``, ``fix/eco_repaired.odb``,
-                ``flow/eco_fix.tcl``,                          ``eco_fix.odb``
+``eco_fix``     ``flow/eco_fix_check.tcl``,  ``eco.odb``        ``fix/eco.spef``, ``fix/eco_repaired.odb``,
+                ``flow/eco_fix.tcl``,                           ``eco_fix.odb``
                 ``flow/eco_route.sh``
-``final``       ``flow/finish.tcl``,         ``eco_fix.odb``   ``final.odb``, ``final.def``, ``final.v``,
-                ``flow/stream.py``                             ``final.spef``, ``final.gds``
-``views``       ``flow/views.tcl``           ``final.odb``,    the hand-off views
+``eco_timing``  ``flow/eco_fix_check.tcl``,  ``eco_fix.odb``    ``timing/fix/eco.spef``,
+                ``flow/eco_timing.tcl``,                        ``timing/eco_repaired.odb``,
+                ``flow/eco_route.sh``                           ``eco_timing.odb``
+``final``       ``flow/finish.tcl``,         ``eco_timing.odb`` ``final.odb``, ``final.def``, ``final.v``,
+                ``flow/stream.py``                              ``final.spef``, ``final.gds``
+``views``       ``flow/views.tcl``           ``final.odb``,     the hand-off views
                                              ``final.spef``
-=============== ============================ ================= ============================================
+=============== ============================ ================== ============================================
 
 ``make final`` (or ``make gds``) builds everything up to the GDS. A stage is rebuilt only
 when the content of its inputs changes, as in the stages before placement. Detailed routing
@@ -42,6 +45,20 @@ by case analysis, the scan enable would be a constant net, which gets no electri
 and the shift mode's hold on the reset pins would never be seen; both were misses of the
 first whole sign-off run. The sign-off times each mode with its own constraints, which hold
 the test pins by case analysis.
+
+Cells
+=====
+
+Synthesis (``flow/synth.tcl``) maps to the LVT cells with the kit flow's speed script, and
+every stage after it may use all three threshold flavours. The dont-use list in
+``flow/settings.tcl`` keeps out the ``x1p`` sizes, the negative-edge flops (``SDFL``,
+``DFFLQ``), the clock-gate cells, which only the project's wrapper instantiates, the latches
+and the flops with asynchronous set and reset, and ``DFFHQx4``. The
+small ``xp`` sizes (``NAND2xp5``, ``XNOR2xp5``, ``AOI21xp5`` and the like) are allowed from
+release 1.1's second release run on: the kit flow keeps them out without giving a reason, and
+with them synthesis mapped 5,744 um2 of standard cells against 7,158 um2 (trial 5 of
+runs/release-1.1-trials.rst). The delay cells ``HB1xp67`` to ``HB4xp67`` are on the list, so
+that only hold repair uses them.
 
 Global placement
 ================
@@ -194,7 +211,7 @@ wiring of the nets on every pin named so far taken out, up to four attempts, and
 flow on any other failure. Every net keeps its route guides in the database, so the router
 routes those nets from them. Run again in the same session instead, the router routed the
 whole die anew (16,725 markers after its first pass against 632 in the first attempt).
-The final stage fills the fix stage's database.
+The final stage fills the timing round's database.
 
 Fix stage on the routed ECO
 ===========================
@@ -213,6 +230,37 @@ clock buffer to the middle of its sinks, legalizes only those cells, takes out t
 the changed nets and writes ``fix/eco_repaired.odb``, which ``flow/eco_route.sh`` routes as in
 the ECO stage. On the release database the check found exactly the two cases that the
 sign-off had found.
+
+Timing round on the fixed ECO
+=============================
+
+The fix stage moves clock buffers and adds slew buffers after the last timing repair, and the
+ECO's own new nets were repaired without parasitics. In the first release run of 1.1 the
+sign-off read setup +4.8 ps at SS, where the ECO's slew buffer ``load_slew14573`` on the core
+reset's fan-out drove ``clone14494`` over 60 um of a 61-load net (78 ps of wire), and hold
++3.8 ps at FF, where the moved clock buffer of the ``cmp_new`` registers made their clock
+earlier. The ``eco_timing`` stage copies the fixed database to ``timing/eco.odb`` and
+extracts it with ``flow/eco_fix_check.tcl``, which also lists the clock buffers over 55 ps at
+TT. ``flow/eco_timing.tcl`` reads it with that extraction at both corners and
+
+* buffers each net with a pin over its slew limit and moves each listed clock buffer, as the
+  fix stage does;
+* repairs setup with cells of the same footprint to a margin of 20 ps, then gives a late load
+  on a long net of many loads a driver of its own, as the ECO does;
+* repairs hold with the delay cells to a margin of 12 ps.
+
+The margins sit above release 1.0's +12.7 ps and +9.8 ps, the release's floor. The Liberty
+files carry no footprints, so a footprint-keeping repair may still size a cell up to a wider
+one; resized cells therefore move in legalisation with the new ones (a trial that held them
+stopped in legalisation with ``clone14494`` over its neighbour). ``flow/eco_route.sh`` routes
+the changes as in the ECO stage. On the first release run's fixed database, the round resized
+11 cells and added one delay cell chain, routed in one attempt with no marker, and its own
+extraction read setup +21.4 ps at SS and hold +11.1 ps at FF (trial 4 of
+runs/release-1.1-trials.rst).
+
+The three stages on the routed database share their steps in ``flow/eco_common.tcl``: the
+routed nets' signatures, legalisation of the changed cells, taking out the changed nets'
+wiring, the slew buffer, the clock buffer move and the late-load split.
 
 Routing and fill
 ================

@@ -119,6 +119,61 @@ taken out, routed the whole die anew: 16,725 markers after its first pass, 384,5
 and 640,336 vias, against 632 markers after the first attempt's first pass. It was stopped,
 and the ECO stage now routes in a new session for each attempt (flow/eco_route.sh).
 
+Trial 4: a timing round on the first release run's fixed database
+===================================================================
+
+The first release run (45007d6) was signed off at setup +4.8 ps at SS and hold +3.8 ps at
+FF, against release 1.0's +12.7 ps and +9.8 ps. Trial 4 took that run's fixed database
+(``eco_fix.odb``, the layout that was signed off) through the timing round of 3840440
+(``flow/eco_timing.tcl``, doc/backend.rst) in a scratch folder: its extraction in a session of
+its own, then setup repair with cells of the same footprint to a 20 ps margin, the late-load
+split and hold repair with the delay cells to a 12 ps margin, and the ECO route.
+
+* On the extraction the round read setup +4.8 ps at SS and hold +3.8 ps at FF, the sign-off's
+  figures to the tenth. Setup repair resized 11 cells (6 up, among them ``clone14494`` from
+  ``BUFx8`` to ``BUFx12f``, and 5 threshold swaps) and estimated +21.9 ps; the split found no
+  long wire under the margin; hold repair added one delay cell chain and estimated +12.0 ps.
+* The first try stopped in legalisation (DPL-0033): ``clone14494``, now wider, was held in
+  place over its neighbour, since the Liberty files carry no footprints and
+  ``-match_cell_footprint`` does not keep the width. Resized cells now move in legalisation.
+* The second try routed in one attempt with no marker. Its own extraction read setup
+  +21.4 ps at SS (worst ``u_change_monitor.magnitude[128]_reg``), hold +11.1 ps at FF (worst
+  ``cmp_new[178]_reg``), no slew violator at either corner and no clock pin over 55 ps at TT.
+
+This was not signed off: it is the first release run's layout with one more stage, and the
+release run with the timing round is a new run from an empty build folder.
+
+Trial 5: the kit's small cells, synthesis to global route
+==========================================================
+
+The dont-use list of the kit flow keeps every ``xp`` size out of mapping and repair
+(``NAND2xp5``, ``XNOR2xp5``, ``AOI21xp5`` and the like), a rule that the project took over
+from the kit flow's platform settings, which give no reason for it. The hold repair of release
+1.1 had used the ``HB*xp67`` delay cells without a routing problem. Trial 5 (476936d's dont-use list, from an empty build folder to ``make
+grt``) let the small cells in and kept the delay cells for hold repair only.
+
+============================== =============== ===============
+Figure                         First release   Trial 5
+                               run             
+============================== =============== ===============
+Synthesis, standard cells      7,158 um2       5,744 um2
+Placement, setup at SS         -5.9 ps         -20.3 ps
+Clock tree stage, after repair +10.4 ps,       +7.5 ps,
+(setup SS, hold FF)            +10.0 ps        +9.9 ps
+Global route wire              479,183 um      454,229 um
+Global route overflow          none            none
+Global route, after repair     +7.1 ps,        +6.5 ps,
+(setup SS, hold FF)            +10.0 ps        +10.0 ps
+Standard cells at global route 7,859.3 um2     6,948.7 um2
+  logic without buffers        4,236.8 um2     3,206.2 um2
+  buffers and inverters        876.3 um2       981.5 um2
+  hold cells                   95.9 um2        114.9 um2
+  registers                    2,650.2 um2     2,646.2 um2
+============================== =============== ===============
+
+Standard-cell areas leave out the tap cells. The area at global route is 751 um2 under the
+release's 7,700 um2 target; the first release run added 8 um2 after global route.
+
 SRAM access after gating
 ========================
 
