@@ -35,6 +35,8 @@ buffer_slew_violators BUFx6f_ASAP7_75t_R eco_timing_slew
 foreach inst [move_clock_buffers $stage_dir/fix/clock_drivers.txt] {
     set fixed [lsearch -all -inline -not -exact $fixed $inst]
 }
+buffer_slow_delay_cells $setup_margin 100.0 BUFx6f_ASAP7_75t_L eco_timing_delay
+report_state "after the delay cells' buffers"
 repair_timing -setup -setup_margin $setup_margin -skip_gate_cloning -skip_buffering -skip_buffer_removal -skip_pin_swap \
     -match_cell_footprint
 split_late_loads $setup_margin eco_timing_split
