@@ -18,6 +18,48 @@
 source flow/common.tcl
 source flow/eco_common.tcl
 set eco_prefix eco_timing
+
+# A delay cell on a path under the setup margin whose output slew is over the limit at the
+# slow corner gets a buffer beside it, driving all of its loads, so that the long wire is
+# driven by the buffer and the delay cell drives one input. The delay cells are the kit's
+# weakest drivers: in the second release run of 1.1 the ECO's hold repair put hold24520, an
+# HB4xp67, on a net of 41.5 um, and the routed path from cmp_new[65]_reg into
+# u_change_monitor.magnitude[68]_reg read -123.8 ps at SS, 275.9 ps of it in that cell.
+# Returns the number of buffers.
+proc buffer_slow_delay_cells {margin slew_limit buffer_cell name_prefix} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set slow {}
+    foreach inst [$block getInsts] {
+        if {![string match HB* [[$inst getMaster] getName]]} {
+            continue
+        }
+        set out [$inst findITerm Y]
+        if {$out eq "NULL" || [$out getNet] eq "NULL"} {
+            continue
+        }
+        set pin [get_pins [$inst getName]/Y]
+        set slack [get_property $pin slack_max]
+        set slew [get_property $pin slew_max]
+        if {$slack < $margin && $slew > $slew_limit} {
+            lappend slow [list $inst [get_nets -of_objects $pin] $slack $slew]
+        }
+    }
+    set index 0
+    foreach item $slow {
+        lassign $item inst sta_net slack slew
+        lassign [$inst getLocation] x y
+        incr index
+        insert_buffer -buffer_cell $buffer_cell -net $sta_net \
+            -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+            -buffer_name $name_prefix$index -net_name $name_prefix${index}_net
+        puts [format "%s: %s at %.1f ps of setup slack and %.1f ps of slew; %s beside it" \
+            $::eco_prefix [$inst getName] $slack $slew $buffer_cell]
+    }
+    puts "$::eco_prefix: $index delay cells given a buffer"
+    return $index
+}
+
 set stage_dir [expr {[info exists ::env(STAGE_DIR)] ? $::env(STAGE_DIR) : "$build/timing"}]
 # Margins above the release's targets: setup and hold no less than release 1.0's +12.7 ps
 # and +9.8 ps
