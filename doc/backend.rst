@@ -288,6 +288,32 @@ cells. Any other empty cell, or a layout without vias, stops the stream.
 Results
 =======
 
+Second release run of 1.1
+-------------------------
+
+The release 1.1 RTL through the flow at 9e95619 (small cells, timing round), in one build
+folder that started empty (runs/release-1.1-second-run.rst). It is not released: the clock
+tree script fails at SS with 102.6 ps of skew against 80 ps.
+
+======================= ========== ========= ========= ==========================================
+Stage                   Wall time  Setup SS  Hold FF   Result
+======================= ========== ========= ========= ==========================================
+synthesis to placement  19 min     -20.3     -         51,556 cells, 51%
+scan stitching          2 min      -         -         8 chains, 7,240 flops
+clock tree              10 min     +7.5      +9.9      52% of the core with macros
+global route            6 min      +6.5      +10.0     454,229 um, no overflow
+detailed route          54 min     +18.2     -12.1     no marker after the 7th iteration, 358,844 um
+ECO                     42 min     -123.8    +9.5      109 hold cells, 47 slew buffers; routed in
+                                                       the 2nd attempt
+fix stage               27 min     -         -         2 clock buffers moved; no marker
+timing round            28 min     +21.4     +11.7     6 delay cells buffered, 3 flavour swaps
+fill, final views, GDS  4 min      +21.4     +11.7     every row site filled
+======================= ========== ========= ========= ==========================================
+
+Slack is read as in the first release run's table below, except that the ECO row is the
+extraction of the ECO's routed database. The sign-off (by hand, without ``--record``) passed
+every check but ``record``, with 6,992.8 um2 of standard cells and 359,673 um of wire.
+
 Release 1.1 run
 ---------------
 

@@ -14,6 +14,11 @@ setup and hold against release 1.0's margins (+4.8 ps against +12.7 ps, +3.8 ps 
 ps). The release commit is the one that adds this record; it changes no source, script or
 constraint from 45007d6.
 
+A second release run with the kit's small cells and a timing round after the fix stage met
+those three targets and every sign-off check but ``record``, and failed the project's clock
+tree script at SS (102.6 ps of skew against 80 ps); it is not released
+(runs/release-1.1-second-run.rst).
+
 How the run was made
 ====================
 

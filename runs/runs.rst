@@ -47,6 +47,12 @@ sign-off run 2 (whole)    sign-off        +12.7     0         +9.8 FF  -        
 1.1 release, sign-off 1   sign-off        +5.4      0         +9.8 FF  -          0      FAIL, 7,867 um2 cells
 1.1 release, fix stage    final           +4.8      0         +3.8 FF  0          0      1 buffer, 1 clock move
 1.1 release, sign-off 2   sign-off        +4.8      0         +3.8 FF  -          0      PASS, 7,867 um2 cells
+1.1 trial 4, timing round final           +21.4     0         +11.1 FF 0          0      11 resized, 1 hold chain
+1.1 trial 5, global route global route    +6.5      0         +10.0 FF 0          -      6,948.7 um2 cells, 454,229 um
+1.1 run 2, detailed       detailed route  +18.2     0         -12.1 FF 0          0      358,844 um
+1.1 run 2, ECO            ECO, routed     -123.8    -1,468    +9.5 FF  0          0      109 hold cells, 47 slew buffers
+1.1 run 2, timing round   final           +21.4     0         +11.7 FF 0          0      6 delay cells buffered
+1.1 run 2, sign-off       sign-off        +21.4     0         +11.7 FF -          0      29 passed, 6,993 um2 cells
 ========================= =============== ========= ========= ======== ========== ====== =================
 
 Place 1 used a stand-in extractor and no setup repair, and its worst paths all started at the
@@ -77,6 +83,15 @@ the ECO's reading of the routed extraction before repair, the ECO and fix stage 
 stage's extraction, and the sign-off rows ``make signoff SIGNOFF_ARGS=--record`` (sign-off 1
 failed ``electrical`` and ``clocks``; sign-off 2 is the release's). Its clock tree row is
 clock tree D with the delay cells, and its global route row clock tree D without them.
+
+Trial 4 is the timing round on the first release run's fixed database, trial 5 the small
+cells to global route (runs/release-1.1-trials.rst). The run 2 rows are the second release
+run (runs/release-1.1-second-run.rst): the detailed route row is the ECO's reading of the
+routed extraction, the ECO row the extraction of the ECO's routed database, the timing round
+row the final extraction, and the sign-off row the hand-run ``signoff run`` without
+``--record``, whose only failed check is ``record``. The run stopped in ``make signoff`` at the
+clock tree script: 102.6 ps of skew at SS against 80 ps. Its scan shift simulation and
+four-state reset check pass on the final netlist.
 
 Sign-off run 1 is ``signoff run signoff/bfm.toml -j 8 --record`` on back end 3's layout
 (runs/signoff-first-run.rst). Its hold figure is the worst over both modes and all corners

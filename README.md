@@ -39,6 +39,15 @@ applicable: frozen, antenna, rebuilt, levels`. It meets the power, SRAM power, c
 wire targets of the release and misses three: standard-cell area, and setup and hold against
 release 1.0's margins (Open items). Trial runs are recorded in runs/release-1.1-trials.rst.
 
+**A second release run** (runs/release-1.1-second-run.rst) took the same RTL through the flow
+with the kit's small cells in mapping and repair and a timing round after the fix stage. Its
+layout meets all three missed targets (6,993 um2 of standard cells, setup +21.4 ps at SS,
+hold +11.7 ps at FF) and every sign-off check but `record` (which compares with release 1.1's
+figures), but the project's clock tree script fails at SS: 102.6 ps of skew against the
+requirements' 80 ps, between the reset synchronizer's early clock and the last SRAM clock.
+It is not released. The flow at the head of `main` is that run's: `make signoff` there stops
+at the clock tree check. Release 1.1 is rebuilt from its release commit, 0fa7aa1.
+
 | Figure | Release 1.0 | Release 1.1 | Release 1.1 target |
 |---|---|---|---|
 | Total power at TT, `test=workload` | 87.5 mW | 55.4 mW | at most 75.0 mW: met |
@@ -154,8 +163,10 @@ minutes beside a sign-off run (runs/ci-time.rst).
 
 `make signoff` rebuilds the block from a clean checkout to GDS: placement, scan stitching, the
 clock tree, global and detailed routing, an ECO stage on the routed database, a fix stage on
-the routed ECO (slew of the ECO's new nets, clock slew at the typical corner), fill and the GDS
-(about three and a half hours on this machine, most of it in the detailed routes).
+the routed ECO (slew of the ECO's new nets, clock slew at the typical corner), a timing round
+on the fixed ECO (setup and hold on its own extraction), fill and the GDS (3 hours 15 minutes
+to the GDS in the second release run of 1.1, most of it in the detailed routes). At the head
+of `main` it stops at the clock tree script (Open items, Release 1.1 clock skew).
 It then runs the project's own post-layout scripts (the floorplan check on the final database,
 clock insertion and skew at SS and FF, SLVT share, the scan shift simulation on the final
 netlist, the four-state reset check and the risk-path report), writes the hand-off views
@@ -189,7 +200,7 @@ repository.
 
 ## Open items
 
-Nothing that the sign-off judges is open. Release 1.1 misses three of its own targets (area, setup and hold against 1.0), listed below with the limits of what was run:
+Nothing that the sign-off judges is open on release 1.1. Release 1.1 misses three of its own targets (area, setup and hold against 1.0); the second release run meets them on a layout that misses the requirements' clock skew at SS, so it is not released. Both are listed below with the limits of what was run:
 
 | Item | Status |
 |---|---|
@@ -200,9 +211,10 @@ Nothing that the sign-off judges is open. Release 1.1 misses three of its own ta
 | Reset distribution | A registered copy of the core reset for each unit was prepared against sign-off run 1's worst paths but not taken: it moves the core's release by a cycle, which the bench's reset model rejects, and the closure run's worst paths are elsewhere (runs/rtl-freeze.rst, runs/closure-setup.rst). |
 | Flat timing across a hierarchy | not applicable: the design is one flat level |
 | Release 1.1 run | Signed off and released (runs/release-1.1.rst). Made in one build folder that started empty, in three parts: after its ECO stage (one endpoint at -0.9 ps) and after its first sign-off (`electrical` and `clocks` failed), the flow was changed and `make signoff` redid the stages whose inputs had changed (runs/release-1.1.rst). |
-| Release 1.1 area | **Missed**: 7,867 um2 of standard cells at sign-off against the 7,700 um2 target (8,190 in 1.0). Power recovery by `repair_timing -recover_power` did not finish a pass in 20 minutes, and the kit flow's area mapping gave more logic, so neither is in the flow (runs/release-1.1-trials.rst). |
+| Release 1.1 area | **Missed** by release 1.1: 7,867 um2 of standard cells at sign-off against the 7,700 um2 target (8,190 in 1.0). Three attempts: power recovery by `repair_timing -recover_power` did not finish a pass in 20 minutes; the kit flow's area script mapped more logic (runs/release-1.1-trials.rst); the kit's small cells (476936d) gave 6,993 um2 at sign-off in the second release run, whose layout fails the clock skew (below), so no released layout has it yet. |
 | Release 1.1 SRAM clocks | The gated SRAM clocks arrive with the late registers (the latest sink at FF on the routed trial), so the SRAM inputs still take hold buffers. An earlier SRAM clock needs a branch of its own from the tree's upper levels (runs/release-1.1-trials.rst). |
-| Release 1.1 ECO | The ECO's detailed route met DRT-1231 on a pin of an untouched net twice in the release run and routed in its third attempt (`flow/eco_route.sh`). Each attempt finds one more such pin, each costing a route of about 20 minutes, and the stage stops after four; a fourth attempt that routes every net again from its guides was written but not run or committed. |
-| Release 1.1 hold | **Missed** against release 1.0: +3.8 ps at FF against +9.8 ps (a pass of the sign-off's 0 ps). The fix stage moved the clock buffer of 14 `cmp_new` registers to the middle of its sinks, which met the clock slew limit and made their clock earlier, and the paths from them into bank 1's write data lost about 6 ps; nothing repairs hold after the fix stage. |
-| Flow code | `flow/eco_fix.tcl` repeats `flow/eco.tcl`'s net signatures, legalisation of the changed cells and rerouting of the changed nets. Moving them into `flow/common.tcl` changes the ECO stage's inputs, so it waits for the next whole run. |
-| Release 1.1 setup | **Missed** against release 1.0: +4.8 ps at SS against +12.7 ps (a pass of the sign-off's 0 ps). The worst path is the core reset's fan-out into engine 0's lane registers: the ECO's slew repair put a `BUFx16f` (RVT) on the reset net `net12153`, 60 um from a `BUFx8` that the new net then reached over a long wire (148.8 ps for that stage), which the ECO could not see because new nets have no parasitics until they are routed. A second ECO round on the routed ECO, or slew repair by sizing the driver, was not tried. |
+| Release 1.1 ECO | The ECO's detailed route met DRT-1231 on a pin of an untouched net twice in the release run and routed in its third attempt (`flow/eco_route.sh`); in the second release run it met it once (`g_engine[1].u_givens.matrix[726]_reg/SE`) and routed in its second. Each attempt finds one more such pin, each costing a route of about 20 minutes, and the stage stops after four; a fourth attempt that routes every net again from its guides was written but not run or committed. |
+| Release 1.1 hold | **Missed** by release 1.1 against release 1.0: +3.8 ps at FF against +9.8 ps (a pass of the sign-off's 0 ps); the fix stage's clock buffer move made the `cmp_new` clocks earlier and nothing repaired hold after it. The timing round after the fix stage (3840440) read +11.1 ps on its own extraction of release 1.1's layout (trial 4, not signed off) and gave +11.7 ps at sign-off in the second release run, whose layout fails the clock skew. |
+| Flow code | `flow/eco.tcl` and `flow/eco_fix.tcl` repeated each other's net signatures, legalisation and rewiring; the three stages on the routed database now share them in `flow/eco_common.tcl` (3840440), first run in the second release run. |
+| Release 1.1 setup | **Missed** by release 1.1 against release 1.0: +4.8 ps at SS against +12.7 ps (a pass of the sign-off's 0 ps): the ECO's slew buffer on the core reset's fan-out drove a long wire that the ECO could not see. The timing round read +21.4 ps on its own extraction of release 1.1's layout (trial 4, not signed off), and the second release run ended at +21.4 ps at sign-off, after the round buffered six of the ECO's delay cells that drove long wires (one path at -123.8 ps), on a layout that fails the clock skew. |
+| Release 1.1 clock skew | The second release run's layout has 102.6 ps of skew at SS against 80 ps (`scripts/clock_tree_report.tcl`; 73.0 ps at FF). The reset synchronizer's own early branch came out 10.8 ps before the next sink once routed (the clock tree stage estimated it 8 ps before the earliest register), the fix stage's move of a third-level clock buffer made `u_regs.u_req_sync.meta_reg` early, and without both the SRAM clocks still arrive 83.2 ps after the earliest registers. A later synchronizer clock costs the reset fan-out its setup (+0.4 ps with RVT branch buffers). The clock tree stage has to balance the SRAM branches and choose the synchronizer's branch on routed figures; not tried. |
