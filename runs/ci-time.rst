@@ -59,3 +59,11 @@ Release 1.1
 ``.ci/run`` in a fresh clone of commit 58ccc11, with ``HOME`` empty, ended ``make check`` with
 exit 0 in 753 s (12.6 minutes), beside the first stages of the release 1.1 run (synthesis to
 the clock tree), whose synthesis and placement then used about four cores.
+
+With the kit's small cells
+==========================
+
+``.ci/run`` in a fresh clone with ``HOME`` empty: at 476936d it failed in 1,072 s, at the
+floorplan check (``utilization 47.28% is not 53% +/- 1``, mended in 05562cc); at 49baa48 it
+passed in 930 s (15.5 minutes), beside the second release run's detailed route; at 9e95619 it
+passed in 830 s (13.8 minutes), beside that run's sign-off and scripts.
