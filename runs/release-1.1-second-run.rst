@@ -139,9 +139,11 @@ Three things meet here.
 * The fix stage moved ``clkbuf_3_1_0_clk_core_tree_regs``, a third-level buffer, to the
   middle of its 11 sinks, because ``u_regs.u_req_sync.meta_reg`` saw 68.2 ps of clock slew at
   TT; that register now arrives early.
-* Without those two the skew is still 83.2 ps: the SRAM clocks behind their gates arrive last,
-  as in release 1.1 (README, open item Release 1.1 SRAM clocks), and this tree's registers
-  arrive earlier than the first run's.
+* Without those two the skew is still 83.2 ps: four SRAM clock pins behind their gates
+  (bank 1 slices 1 and 2, bank 2 slices 1 and 2) arrive at 303.5 to 321.1 ps, against
+  292.2 ps for the latest register and 281.2 to 295.1 ps for the other seven SRAM clock pins
+  (README, open item Release 1.1 SRAM clocks). Without those four pins the skew would be
+  76.6 ps with the synchronizer included.
 
 The sign-off's own clock figures pass (its ``clocks`` check, clock skew figure 66.6 ps);
 the requirements' skew counts every flop and SRAM clock pin, which is what the script

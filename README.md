@@ -217,4 +217,4 @@ Nothing that the sign-off judges is open on release 1.1. Release 1.1 misses thre
 | Release 1.1 hold | **Missed** by release 1.1 against release 1.0: +3.8 ps at FF against +9.8 ps (a pass of the sign-off's 0 ps); the fix stage's clock buffer move made the `cmp_new` clocks earlier and nothing repaired hold after it. The timing round after the fix stage (3840440) read +11.1 ps on its own extraction of release 1.1's layout (trial 4, not signed off) and gave +11.7 ps at sign-off in the second release run, whose layout fails the clock skew. |
 | Flow code | `flow/eco.tcl` and `flow/eco_fix.tcl` repeated each other's net signatures, legalisation and rewiring; the three stages on the routed database now share them in `flow/eco_common.tcl` (3840440), first run in the second release run. |
 | Release 1.1 setup | **Missed** by release 1.1 against release 1.0: +4.8 ps at SS against +12.7 ps (a pass of the sign-off's 0 ps): the ECO's slew buffer on the core reset's fan-out drove a long wire that the ECO could not see. The timing round read +21.4 ps on its own extraction of release 1.1's layout (trial 4, not signed off), and the second release run ended at +21.4 ps at sign-off, after the round buffered six of the ECO's delay cells that drove long wires (one path at -123.8 ps), on a layout that fails the clock skew. |
-| Release 1.1 clock skew | The second release run's layout has 102.6 ps of skew at SS against 80 ps (`scripts/clock_tree_report.tcl`; 73.0 ps at FF). The reset synchronizer's own early branch came out 10.8 ps before the next sink once routed (the clock tree stage estimated it 8 ps before the earliest register), the fix stage's move of a third-level clock buffer made `u_regs.u_req_sync.meta_reg` early, and without both the SRAM clocks still arrive 83.2 ps after the earliest registers. A later synchronizer clock costs the reset fan-out its setup (+0.4 ps with RVT branch buffers). The clock tree stage has to balance the SRAM branches and choose the synchronizer's branch on routed figures; not tried. |
+| Release 1.1 clock skew | The second release run's layout has 102.6 ps of skew at SS against 80 ps (`scripts/clock_tree_report.tcl`; 73.0 ps at FF). The reset synchronizer's own early branch came out 10.8 ps before the next sink once routed (the clock tree stage estimated it 8 ps before the earliest register), the fix stage's move of a third-level clock buffer made `u_regs.u_req_sync.meta_reg` early, and without both the skew is still 83.2 ps: four SRAM clock pins (bank 1 slices 1 and 2, bank 2 slices 1 and 2) arrive at 303.5 to 321.1 ps, against 292.2 ps for the latest register and 281 to 295 ps for the other seven SRAM pins. A later synchronizer clock costs the reset fan-out its setup (+0.4 ps with RVT branch buffers). The clock tree stage has to balance the SRAM branches and choose the synchronizer's branch on routed figures; not tried. |
