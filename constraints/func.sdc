@@ -69,8 +69,10 @@ set_output_delay {*}$reg_clock -min 0 [get_ports {scan_out[7]}]
 # levels enter two-flop synchronizers, so their wires are bounded to one core period.
 set_max_delay 941 -ignore_clock_latency -from [get_clocks clk_reg] -to [get_pins u_regs.u_req_sync.meta_reg/D]
 set_max_delay 941 -ignore_clock_latency -from [get_clocks clk_core] -to [get_pins u_regport.u_ack_sync.meta_reg/D]
-# The held address, data and read data are stable a register clock cycle before the level that
-# qualifies them rises and stay until it falls, so they are bounded to one register clock period.
+# The held address and data are stable a register clock cycle before the request rises and stay
+# until it falls. The read data is loaded on the core edge on which the acknowledge rises, and the
+# port samples it only after the synchronized acknowledge, at least a register clock cycle later.
+# Both are therefore bounded to one register clock period.
 set_max_delay 4000 -ignore_clock_latency -from [get_clocks clk_reg] -to [get_clocks clk_core]
 set_max_delay 4000 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_reg]
 # Hold between the asynchronous clocks has no meaning, and the bound above keeps the setup side.

@@ -239,6 +239,7 @@ module bfm #(
         .rx_tready     (mac_rx_tready_raw),
         .sta_aid       (sta_aid),
         .sta_enable    (sta_enable),
+        .sta_invalidate (sta_invalidate),
         .buf_write_open (buf_write_open),
         .buf_we        (buf_we),
         .buf_waddr     (buf_waddr),

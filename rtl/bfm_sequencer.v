@@ -210,7 +210,7 @@ module bfm_sequencer #(
                 IDLE: begin
                     if (round_start) begin
                         round_mask <= due;
-                        expect_mask <= due;
+                        expect_mask <= due & ~sta_invalidate;
                         round_size <= due_count;
                         round_token <= round_token + 6'd1;
                         sounding <= 1'b1;

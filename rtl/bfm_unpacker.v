@@ -13,6 +13,7 @@ module bfm_unpacker #(
     output wire                   rx_tready,
     input  wire [11*STATIONS-1:0] sta_aid,
     input  wire [STATIONS-1:0]    sta_enable,
+    input  wire [STATIONS-1:0]    sta_invalidate,
     output wire                   buf_write_open,
     output wire                   buf_we,
     output wire [6:0]             buf_waddr,
@@ -125,9 +126,13 @@ module bfm_unpacker #(
     reg [STATIONS-1:0] station_match;
     reg [3:0]          length_code;
 
+    // An entry invalidated after the lookup no longer matches, because its
+    // invalidation pulse lasts one cycle and the slot manager sees only later ones.
+    wire [STATIONS-1:0] station_live = station_match & ~sta_invalidate;
+
     wire length_ok = fb_type[0] ? (nc_index[0] ? length_code[3] : length_code[2])
                                 : (nc_index[0] ? length_code[1] : length_code[0]);
-    wire report_ok = control_ok & length_ok & (|station_match);
+    wire report_ok = control_ok & length_ok & (|station_live);
 
     // pick the lowest matching entry
     reg [3:0] first_station;
@@ -136,7 +141,7 @@ module bfm_unpacker #(
         integer k;
         first_station = 4'd0;
         for (k = STATIONS - 1; k >= 0; k = k - 1) begin
-            if (station_match[k]) begin
+            if (station_live[k]) begin
                 first_station = k[3:0];
             end
         end
@@ -153,6 +158,10 @@ module bfm_unpacker #(
     reg       end_good;
     reg       drop_pulse;
     reg [7:0] wr_ptr;
+
+    // abandon a report whose entry is invalidated while its start waits
+    wire [15:0] invalidate_all = {{(16 - STATIONS){1'b0}}, sta_invalidate};
+    wire        held_lost      = (state == START) & invalidate_all[report_station];
 
     // size the report from its type
     wire [6:0] last_word = report_mu ? (report_two_col ? 7'd80 : 7'd48) : (report_two_col ? 7'd50 : 7'd30);
@@ -206,7 +215,7 @@ module bfm_unpacker #(
             case (state)
                 HUNT: begin
                     if (header_beat) begin
-                        station_match <= aid_match;
+                        station_match <= aid_match & ~sta_invalidate;
                         length_code[0] <= (head_data[27:16] == 12'd246);
                         length_code[1] <= (head_data[27:16] == 12'd407);
                         length_code[2] <= (head_data[27:16] == 12'd422);
@@ -219,6 +228,8 @@ module bfm_unpacker #(
                     end
                 end
                 CHECK: begin
+                    station_match <= station_live;
+
                     // leave a header beat here for the hunt state to take
                     if (header_beat) begin
                         drop_pulse <= 1'b1;
@@ -237,6 +248,9 @@ module bfm_unpacker #(
                     end
                 end
                 START: begin
+                    if (held_lost) begin
+                        body_ok <= 1'b0;
+                    end
                     if (start_ready) begin
                         start_pending <= 1'b0;
                         state <= BODY;
@@ -270,12 +284,12 @@ module bfm_unpacker #(
             // take a body beat and find the end of the report
             if (body_take) begin
                 index <= index + 7'd1;
-                body_ok <= body_ok & beat_ok;
+                body_ok <= body_ok & beat_ok & ~held_lost;
                 if (body_end && in_angles && !at_last_word) begin
                     state <= PAD;
                 end else if (body_end) begin
                     end_pulse <= 1'b1;
-                    end_good <= body_ok & beat_ok;
+                    end_good <= body_ok & beat_ok & ~held_lost;
                     state <= HUNT;
                 end
             end

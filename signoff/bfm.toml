@@ -78,11 +78,11 @@ scheme = "synchroniser"
 from = ["cross_req_reg", "cross_ack_reg"]
 reason = "four-phase handshake levels between clk_reg and clk_core"
 
-# Access fields and read data, held stable while the handshake level is high
+# Access fields held around the request, read data sampled after the synchronized acknowledge
 [[crossing]]
 scheme = "qualified"
 from = ["cross_write_reg", "cross_addr[*]_reg", "cross_wdata[*]_reg", "cross_rdata[*]_reg"]
-reason = "held a full cycle before the request level rises and until it falls, and read data held from before the acknowledge until the next access"
+reason = "access fields held a full cycle before the request level rises and until it falls; read data loaded with the acknowledge and sampled only after the synchronized acknowledge, at least a register clock cycle later"
 
 # Reserved descriptor fields are zero in every header and station word
 [[allow]]
