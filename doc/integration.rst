@@ -198,7 +198,9 @@ clk_reg  ``clk_reg``  4.0 ns     register port handshake, asynchronous to ``clk_
 The core clock period is the longest that meets 1.0625 GHz at SS (0.63 V, 100 C). ``clk_reg``
 has no phase relation to ``clk_core``, so you declare the two clocks asynchronous. No port path
 crosses between them. The register handshake crosses inside the block through two-flop
-synchronizers, and the boundary constraints bound those wires.
+synchronizers, and the boundary constraints bound those wires. If you run either clock at
+another period, keep to the limit on their ratio in the Specification, section Clocks, resets
+and modes.
 
 The insertion delay is the latest rising arrival at a ``clk_core`` register or SRAM clock pin,
 and the skew is the latest less the earliest. Both are measured on the routed and extracted

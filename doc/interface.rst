@@ -140,7 +140,8 @@ Descriptors
 The sequencer sends three descriptors per sounding round: an NDPA, an NDP and a BFRP trigger.
 Each is a header word followed by zero or more station words, with ``mac_desc_first`` high on
 the header and ``mac_desc_last`` high on the last word. A one-word descriptor has both high.
-``mac_desc_valid`` holds a word until ``mac_desc_ready`` takes it. Words carry no other gaps.
+``mac_desc_valid`` holds a word until ``mac_desc_ready`` takes it. Words carry no other gaps,
+within a descriptor or between the three descriptors of a round.
 
 Header word:
 
@@ -220,10 +221,19 @@ Address  Name           Type  Fields
 ======== ============== ===== =================================================================
 0x00     CAPABILITY     RO    [1:0] ENGINES, [7:4] 11 (station entries), [15:8] 12 (slots)
 0x01     CONTROL        RW    [0] SOUND_EN, reset 0
-0x02     TICK           RW    [15:0] PERIOD, core cycles per tick minus one, reset 1061
-0x03     TIMEOUT        RW    [15:0] response timeout in ticks, reset 100
+0x02     TICK           RW    [15:0] PERIOD, core cycles per tick minus one, reset 1061.
+                              After a write the next tick comes when the running count
+                              reaches the new PERIOD, or at the next edge if the count
+                              has already passed it
+0x03     TIMEOUT        RW    [15:0] response timeout in ticks, reset 100. A value of 0
+                              ends the round at the edge after the trigger's last word is
+                              accepted
 0x04     STATUS         RO    [0] sequencer in a round, [1] unpacker inside a report,
-                              [13:8] dialog token of the last round
+                              [13:8] dialog token of the last round (0 after reset). Bit 1
+                              rises at the edge where the unpacker takes a header beat
+                              with ``mac_rx_tlast`` low, and falls at the edge where it
+                              takes the report's last beat or writes its last zero word,
+                              or where it drops the report at its first body beat
 0x05     LAST_REPORT    RO    [23:0] change total of the last commit, [27:24] its station
 0x08     REPORTS        RO    [15:0] committed reports, wrapping
 0x09     DROPPED        RO    [15:0] reports dropped at the header, wrapping
@@ -256,8 +266,19 @@ two reports for one station back to back        both commit in order; the second
 register write to STA_CFG in the cycle a        the write wins: the entry takes the new value,
 report of that entry commits                    and if the AID changed or ENABLE cleared the
                                                 station ends with no matrix
-register write that changes an entry's AID or   the entry's matrix is dropped at once and its
-clears ENABLE                                   reports in flight are abandoned
+report header and a STA_CFG write               the AID is looked up in the table as it stands
+                                                when the unpacker takes the header beat, at
+                                                the edge after its transfer or later behind
+                                                the end of the previous report (after its
+                                                zero words if it ended early or was cut
+                                                short)
+STA_CFG write that changes AID or clears ENABLE the entry's matrix is dropped at once. From the
+                                                AID lookup of a report up to its first body
+                                                beat, the write removes the entry from the
+                                                report's matches, and the report goes to the
+                                                lowest entry left or, with none left, is
+                                                dropped. A later write before the commit
+                                                abandons the report
 register write to STA_TIMING or STA_THRESHOLD   the new value applies from the next edge; a
                                                 running countdown is not changed
 register read of STA_STATUS, LAST_REPORT or a   returns the value before that edge's update;

@@ -183,8 +183,8 @@ A report starts with a receive header beat marked by ``mac_rx_tuser``, followed 
 body from the HE MIMO Control field on. Its layout and checks are in the Interface
 specification. A report is accepted once its header and its HE MIMO Control field pass the
 checks. It is then carried through to its 64th tone, whatever happens on the stream, and it
-commits only if its body also ended where its length said and the station entry was not
-changed meanwhile. A report that does not commit is abandoned: its slot returns to the free
+commits only if its body also ended where its length said and its station entry was not
+invalidated meanwhile. A report that does not commit is abandoned: its slot returns to the free
 list and the station keeps its previous matrix. A report that fails at its header is dropped
 without using any resource.
 
@@ -227,15 +227,17 @@ At commit the station's pointer moves to the new slot, its old slot becomes free
 slot's age restarts at 0, ``pc_upd_valid`` pulses for one cycle with the station on
 ``pc_upd_station``, and the report's change total is recorded in the station's status. If the
 station held a matrix before the commit and the change total exceeds the station's threshold,
-the station becomes due at once.
+the station becomes due at the edge after ``pc_upd_valid`` rises, too late for a round that
+starts at that edge or earlier.
 
 Each slot's age counts ticks since its commit and saturates at 65,535. A station's matrix is
 stale when the age of its slot is equal to or greater than the station's lifetime.
 
-A write to a station's configuration that changes its AID or clears its ENABLE bit frees the
-station's slot at once, so reads of that station return no matrix until a new report commits.
-Any report of that station that has not committed is abandoned. If such a write and a commit
-of the same station fall in the same cycle, the write wins.
+A write to an enabled station's configuration that changes its AID or clears its ENABLE bit
+invalidates the entry. It frees the station's slot at once, so reads of that station return no
+matrix until a new report commits. Any accepted report of that station that has not committed
+is abandoned. If such a write and a commit of the same station fall in the same cycle, the
+write wins.
 
 Throughput
 ==========
@@ -262,18 +264,23 @@ the extractor reads them, so the next report streams in behind the current one a
 Sounding
 ========
 
-A tick divides the core clock by TICK.PERIOD + 1 (1,062 cycles by default, about 1 us). Each
-enabled station has a countdown in ticks. A station is due when it is enabled, its countdown
-is 0 and it is not awaiting a report. Enabling a station (ENABLE from 0 to 1) makes it due.
-Each tick decrements every non-zero countdown of an enabled station.
+A tick comes every TICK.PERIOD + 1 core cycles (1,062 by default, about 1 us), from a cycle
+count that restarts at each tick. A TICK write leaves that count running, and the Interface
+specification, section Registers, gives when the next tick then comes. Each enabled station
+has a countdown in ticks. A station is due when it is enabled, its countdown is 0 and it is not
+awaiting a report. Enabling a station (ENABLE from 0 to 1) makes it due. A new AID on an
+enabled entry leaves its countdown running. Each tick decrements every non-zero countdown of
+an enabled station.
 
 While CONTROL.SOUND_EN is 1 and the sequencer is idle, the set of due stations starts a round.
 Each of them has its countdown reloaded with its interval. The sequencer sends an NDPA
 descriptor, an NDP descriptor and a trigger descriptor, with the round's dialog token. When
-the trigger's last word is accepted, every station of the round is awaiting a report and the
-response timer starts at TIMEOUT ticks. A station stops awaiting when a report of it commits or
-is abandoned, or when its entry is invalidated. The round ends when no station of it is
-awaiting or when the timer runs out, and each station still awaiting then counts one timeout.
+the trigger's last word is accepted, every station of the round whose entry was not
+invalidated since the round started is awaiting a report, and the response timer starts at
+TIMEOUT ticks. A station stops awaiting when a report of it commits or is abandoned, when its
+entry is invalidated, or when the round's timer runs out. The round ends when no station of it
+is awaiting or when the timer runs out, and each station still awaiting then counts one
+timeout.
 The dialog token increments by one, modulo 64, at the start of every round.
 
 Reports are accepted from any enabled station whether or not it is awaiting one, and the
@@ -292,6 +299,12 @@ clk_reg  ``clk_reg``, south edge        4.0 ns       register port handshake
 The core clock period is the longest that meets 1.0625 GHz, taken at the SS corner (0.63 V,
 100 C). ``clk_reg`` is asynchronous to ``clk_core``. Two modes are signed off. In func,
 ``scan_en`` and ``test_mode`` are 0. In shift both are 1 and both clocks run at 10 ns.
+
+Other clock periods are supported only while three ``clk_core`` periods plus 941 ps fit in one
+``clk_reg`` period, which allows a core period of up to 1,019 ps against the 4.0 ns register
+clock. A ``clk_reg`` reset during an access clears the held address, data and write flag one
+``clk_reg`` cycle after the request rises, while the core can perform the access as late as
+three ``clk_core`` cycles after the request arrives, and the request wire is bounded to 941 ps.
 
 Each domain has its own reset pin, ``rst_core_n`` and ``rst_reg_n``, active low and
 asynchronous. Assertion and release both pass through a two-flop synchronizer in the domain,
