@@ -114,7 +114,7 @@ Rounding
 --------
 
 A rotation step computes v = x a + y b or v = x a - y b from four 12-bit signed values. The
-exact sum has 22 fraction bits. The result is
+exact sum has 22 fraction bits. The result is::
 
   R(v) = sat( sign(v) * floor( (|v| + 1024) / 2048 ) )
 
