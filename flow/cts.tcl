@@ -148,45 +148,38 @@ clock_tree_synthesis -buf_list $buffers -root_buf BUFx16f_ASAP7_75t_SL \
     -sink_clustering_enable -sink_clustering_size 20 -sink_clustering_max_diameter 50 \
     -repair_clock_nets -dont_use_dummy_load
 
-# Leaf buffers of the register tree, and the arrival at each one's input
+# Time the built tree
 set ::clock_tree_built 1
 read_constraints
 estimate_parasitics -placement
-set leaves {}
-foreach net [tree_nets clk_core] {
-    set driver ""
-    set registers 0
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            set driver [$iterm getInst]
-        } elseif {[string match SDFH* [[[$iterm getInst] getMaster] getName]]} {
-            incr registers
-        }
-    }
-    if {$driver eq "" || !$registers} {
-        continue
-    }
-    foreach iterm [$driver getITerms] {
-        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
-            set arrival [get_property [get_pins [$driver getName]/[[$iterm getMTerm] getName]] arrival_max_rise]
-            lappend leaves [list $driver [$iterm getNet] $arrival]
-        }
-    }
-}
-if {![llength $leaves]} {
-    stop "no leaf buffer found on the clk_core tree"
-}
 
-# Hang each SRAM gate on the register tree in place of the buffer of release 1.0, fed from the
-# input of one of the four leaf buffers nearest to its macro's clock pin, the one whose input
-# sees the edge first. A gate is slower than the buffer that it replaces, and the SRAM inputs
-# need 50 ps of hold, so the macros should arrive early rather than late. The gate stands
-# beside that leaf buffer and drives the wire to the pin itself: placed at the pin, in a trial,
-# the leaf net's stub to the top of a store column had 380 ps of slew. It is the largest
-# single-row gate, because an SRAM clock pin loads as much as forty flops.
+# Register arrivals on the built tree, before the SRAM gates join it
+set register_earliest inf
+set register_latest -inf
+foreach pin [all_registers -clock clk_core -edge_triggered -clock_pins] {
+    set arrival [get_property $pin arrival_max_rise]
+    set register_earliest [expr {min($register_earliest, $arrival)}]
+    set register_latest [expr {max($register_latest, $arrival)}]
+}
+set sram_target [expr {($register_earliest + $register_latest) / 2.0}]
+set sram_ceiling [expr {$register_latest - 10.0}]
+puts [format "cts: registers arrive from %.1f to %.1f ps, SRAM clock pins aimed at %.1f ps" \
+    $register_earliest $register_latest $sram_target]
+
+# Hang each SRAM gate on the register tree. In the second run of release 1.1 the gates hung on
+# the input of a leaf buffer near the pin, and four macros of the east columns arrived 11 to
+# 29 ps after the latest register once routed, so each gate now tries the tree nets of every
+# level with a pin near its macro and takes the one that brings the macro's clock nearest the
+# middle of the registers' arrivals. A gate stands beside the net's pin nearest to its macro
+# and drives the wire to a buffer at the macro: placed at the pin, in a trial, the leaf net's
+# stub to the top of a store column had 380 ps of slew. It is the largest single-row gate,
+# because an SRAM clock pin loads as much as forty flops.
 set gate_master [$db findMaster ICGx5_ASAP7_75t_SL]
-set core [$block getCoreArea]
+set repeater_master [$db findMaster BUFx16f_ASAP7_75t_SL]
 set dbu_per_um [$block getDbUnitsPerMicron]
+set halo_dbu [expr {round($halo * $dbu_per_um)}]
+set port_net [[$block findBTerm clk_core] getNet]
+set tree [lsearch -all -inline -not [tree_nets clk_core] $port_net]
 dict for {name pin} $gate_pins {
     set gate [$block findInst $name]
     $gate swapMaster $gate_master
@@ -194,36 +187,9 @@ dict for {name pin} $gate_pins {
     set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
     set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
 
-    set nearby {}
-    foreach leaf $leaves {
-        lassign $leaf driver net arrival
-        set box [$driver getBBox]
-        lappend nearby [list [expr {abs([$box xMin] - $pin_x) + abs([$box yMin] - $pin_y)}] $driver $net $arrival]
-    }
-    set feed ""
-    set feed_arrival inf
-    foreach entry [lrange [lsort -real -index 0 $nearby] 0 3] {
-        lassign $entry distance driver net arrival
-        if {$arrival < $feed_arrival} {
-            set feed $net
-            set feed_driver $driver
-            set feed_arrival $arrival
-        }
-    }
-    set box [$feed_driver getBBox]
-    set x [expr {max([$core xMin], min([$box xMax], [$core xMax] - [$gate_master getWidth]))}]
-    set y [expr {max([$core yMin], min([$box yMin], [$core yMax] - [$gate_master getHeight]))}]
-    $gate setLocation $x $y
-    $gate setPlacementStatus PLACED
-    [$gate findITerm CLK] connect $feed
-    puts [format "cts: %s beside %s for %s on %s (%.1f ps)" $name [$feed_driver getName] \
-        [[$pin getInst] getName] [$feed getName] $feed_arrival]
-
     # A buffer just outside the halo drives the macro pin, so the gate drives only a buffer
     # input. On trial 2's tree this brought the latest macro from 375.5 to 362.9 ps.
-    set repeater_master [$db findMaster BUFx16f_ASAP7_75t_SL]
     set macro_box [[$pin getInst] getBBox]
-    set halo_dbu [expr {round($halo * $dbu_per_um)}]
     if {$pin_x - [$macro_box xMin] < [$macro_box xMax] - $pin_x} {
         set rx [expr {[$macro_box xMin] - $halo_dbu - [$repeater_master getWidth]}]
     } else {
@@ -241,6 +207,59 @@ dict for {name pin} $gate_pins {
     $pin connect $out
     [$repeater findITerm A] connect $gated
     [$repeater findITerm Y] connect $out
+
+    # nearest pin of each tree net
+    set nearby {}
+    foreach net $tree {
+        set best inf
+        set best_inst ""
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set box [[$iterm getInst] getBBox]
+            set distance [expr {abs([$box xMin] - $pin_x) + abs([$box yMin] - $pin_y)}]
+            if {$distance < $best} {
+                set best $distance
+                set best_inst [$iterm getInst]
+            }
+        }
+        if {$best_inst ne ""} {
+            lappend nearby [list $best $net $best_inst]
+        }
+    }
+
+    # try the eight nearest nets
+    set chosen ""
+    set chosen_score inf
+    foreach entry [lrange [lsort -real -index 0 $nearby] 0 7] {
+        lassign $entry distance net beside
+        set box [$beside getBBox]
+        set x [expr {max([$core xMin], min([$box xMax], [$core xMax] - [$gate_master getWidth]))}]
+        set y [expr {max([$core yMin], min([$box yMin], [$core yMax] - [$gate_master getHeight]))}]
+        $gate setLocation $x $y
+        $gate setPlacementStatus PLACED
+        [$gate findITerm CLK] disconnect
+        [$gate findITerm CLK] connect $net
+        estimate_parasitics -placement
+        set arrival [get_property [get_pins [[$pin getInst] getName]/[[$pin getMTerm] getName]] arrival_max_rise]
+        set score [expr {abs($arrival - $sram_target) + ($arrival > $sram_ceiling ? 1000.0 : 0.0)}]
+        puts [format "cts: %s on %s beside %s (%.1f um): %s at %.1f ps" $name [$net getName] \
+            [$beside getName] [expr {$distance / double($dbu_per_um)}] [[$pin getInst] getName] $arrival]
+        if {$score < $chosen_score} {
+            set chosen [list $net $x $y $arrival [$beside getName]]
+            set chosen_score $score
+        }
+    }
+    if {$chosen eq ""} {
+        stop "no clock net near [[$pin getInst] getName]"
+    }
+    lassign $chosen net x y arrival beside
+    $gate setLocation $x $y
+    [$gate findITerm CLK] disconnect
+    [$gate findITerm CLK] connect $net
+    puts [format "cts: %s beside %s for %s on %s (%.1f ps)" $name $beside \
+        [[$pin getInst] getName] [$net getName] $arrival]
 }
 global_connect
 detailed_placement
@@ -272,9 +291,11 @@ dict for {name pin} $gate_pins {
 # worst setup paths at every stage (-34.2 ps at SS on the routed parasitics), with the
 # synchronizer's clock at 342 ps estimated (306 ps routed) at the end of a crowded leaf. The
 # flop moves up its branch, behind one or two buffers of its own on one of the three nets above
-# its leaf: of those, the one with the earliest edge that is no more than 10 ps before the earliest
-# register's, so that the skew over all sinks (the requirements' 80 ps; 60.4 ps routed at SS
-# in trial 2) grows by 10 ps at most, and with a clean slew at the flop. The
+# its leaf: of those, the one with the earliest edge at least 5 ps after the earliest register's
+# on these estimates, and with a clean slew at the flop. Routing brings a branch from an upper
+# net in more than the registers' leaves: in the second run of release 1.1 a branch estimated
+# 8 ps before the earliest register was routed 19 ps before it, and set the skew over all sinks
+# (the requirements' 80 ps). The
 # flop's own input comes from the first stage of the synchronizer, one register with nothing
 # between, and its scan input gets hold repair like any other.
 set sync_flop [$block findInst u_core_reset.sync_reg]
@@ -374,7 +395,7 @@ foreach net $ancestors {
         lassign [sync_option $net $masters] arrival slew
         puts [format "cts: u_core_reset.sync_reg behind %s on %s: %.1f ps, slew %.1f ps" \
             [join $masters " and "] [$net getName] $arrival $slew]
-        if {$arrival >= $floor - 10.0 && $slew <= 45.0 && $arrival < $chosen_arrival} {
+        if {$arrival >= $floor + 5.0 && $slew <= 45.0 && $arrival < $chosen_arrival} {
             set chosen [list $net $masters]
             set chosen_arrival $arrival
         }

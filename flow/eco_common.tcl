@@ -231,8 +231,11 @@ proc split_late_loads {margin name_prefix} {
     return [llength $done]
 }
 
-# Each clock buffer named in the file moves to the middle of its sinks, so that its long wire
-# is on its input, which carries one load. Returns the moved cells.
+# Each leaf clock buffer named in the file moves to the middle of its sinks, so that its long
+# wire is on its input, which carries one load. A buffer that also drives other clock buffers
+# stays, and its registers get a leaf buffer of their own in their middle instead: in the second
+# run of release 1.1 a third-level buffer moved to its sinks brought a register's clock 8.6 ps
+# before every other register's and widened the skew. Returns the moved and new cells.
 proc move_clock_buffers {list_file} {
     set block [ord::get_db_block]
     if {![file readable $list_file]} {
@@ -242,6 +245,7 @@ proc move_clock_buffers {list_file} {
     set names [split [string trim [read $handle]] "\n"]
     close $handle
     set moved {}
+    set leaves 0
     foreach name $names {
         if {$name eq ""} {
             continue
@@ -250,30 +254,68 @@ proc move_clock_buffers {list_file} {
         if {$inst eq "NULL"} {
             stop "$name is not in the database"
         }
-        set sx 0.0
-        set sy 0.0
-        set sinks 0
+        set net ""
         foreach iterm [$inst getITerms] {
-            if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+            if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+                set net [$iterm getNet]
+            }
+        }
+        if {$net eq ""} {
+            stop "$name drives no net"
+        }
+
+        # sinks, and the registers among them
+        set sinks {}
+        set registers {}
+        foreach load [$net getITerms] {
+            if {![$load isInputSignal]} {
                 continue
             }
-            foreach load [[$iterm getNet] getITerms] {
-                if {[$load isInputSignal]} {
-                    set box [[$load getInst] getBBox]
-                    set sx [expr {$sx + ([$box xMin] + [$box xMax]) / 2.0}]
-                    set sy [expr {$sy + ([$box yMin] + [$box yMax]) / 2.0}]
-                    incr sinks
-                }
+            lappend sinks $load
+            if {![regexp {^(BUF|INV|HB|ICG)} [[[$load getInst] getMaster] getName]]} {
+                lappend registers $load
             }
         }
-        if {$sinks == 0} {
+        if {![llength $sinks]} {
             stop "$name drives no sink"
         }
-        set old [$inst getLocation]
-        $inst setLocation [expr {int($sx / $sinks)}] [expr {int($sy / $sinks)}]
-        $inst setPlacementStatus PLACED
-        lappend moved $inst
-        puts "$::eco_prefix: $name moved from $old to [$inst getLocation], the middle of its $sinks sinks"
+        set group [expr {[llength $registers] < [llength $sinks] ? $registers : $sinks}]
+        set sx 0.0
+        set sy 0.0
+        foreach load $group {
+            set box [[$load getInst] getBBox]
+            set sx [expr {$sx + ([$box xMin] + [$box xMax]) / 2.0}]
+            set sy [expr {$sy + ([$box yMin] + [$box yMax]) / 2.0}]
+        }
+        set x [expr {int($sx / [llength $group])}]
+        set y [expr {int($sy / [llength $group])}]
+
+        # move a leaf buffer
+        if {[llength $registers] == [llength $sinks]} {
+            set old [$inst getLocation]
+            $inst setLocation $x $y
+            $inst setPlacementStatus PLACED
+            lappend moved $inst
+            puts "$::eco_prefix: $name moved from $old to [$inst getLocation], the middle of its [llength $sinks] sinks"
+            continue
+        }
+
+        # give the registers of an upper buffer a leaf of their own
+        incr leaves
+        set leaf [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4f_ASAP7_75t_SL] \
+            ${::eco_prefix}_clock_leaf$leaves]
+        $leaf setLocation $x $y
+        $leaf setPlacementStatus PLACED
+        set leaf_net [odb::dbNet_create $block ${::eco_prefix}_clock_leaf${leaves}_net]
+        $leaf_net setSigType CLOCK
+        foreach load $registers {
+            $load disconnect
+            $load connect $leaf_net
+        }
+        [$leaf findITerm A] connect $net
+        [$leaf findITerm Y] connect $leaf_net
+        lappend moved $leaf
+        puts "$::eco_prefix: $name keeps its place, its [llength $registers] registers of [llength $sinks] sinks behind [$leaf getName]"
     }
     return $moved
 }

@@ -34,7 +34,8 @@ global_route -start_incremental
 # Slew: the pins over their limit, read from the checker's report
 buffer_slew_violators BUFx6f_ASAP7_75t_R eco_fix_slew
 
-# Clock buffers over the typical corner's clock slew limit move to the middle of their sinks
+# Clock buffers over the typical corner's clock slew limit move to the middle of their sinks,
+# or give their registers a leaf buffer
 foreach inst [move_clock_buffers $list_file] {
     set fixed [lsearch -all -inline -not -exact $fixed $inst]
 }
