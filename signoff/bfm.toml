@@ -18,7 +18,8 @@ model = ["tb/models/fakeregfile_128x64.v"]
 
 # The SRAM clock gate checker is bound into the store and the report buffer. The design's
 # own bench may not bind into the design, so the checker runs with a second build of the
-# same bench and its twelve runs, and with the slot reuse bench.
+# same bench and its twelve runs, with the slot reuse bench and with the late invalidation
+# bench.
 [[extra_bench]]
 top = "bfm_tb"
 files = ["tb/bfm_tb.sv", "tb/bfm_gate_check.sv"]
@@ -28,6 +29,11 @@ plusargs = ["+test=workload", "+test=mixed", "+test=same_station", "+test=fill_t
 top = "bfm_reuse_tb"
 files = ["tb/bfm_reuse_tb.sv", "tb/bfm_gate_check.sv"]
 plusargs = ["+case=slot_reuse"]
+
+[[extra_bench]]
+top = "bfm_invalidate_tb"
+files = ["tb/bfm_invalidate_tb.sv", "tb/bfm_gate_check.sv"]
+plusargs = ["+case=wait_start", "+case=header_pause"]
 
 # Modes
 [[mode]]
