@@ -168,12 +168,12 @@ puts [format "cts: registers arrive from %.1f to %.1f ps, SRAM clock pins aimed 
 
 # Hang each SRAM gate on the register tree. In the second run of release 1.1 the gates hung on
 # the input of a leaf buffer near the pin, and four macros of the east columns arrived 11 to
-# 29 ps after the latest register once routed, so each gate now tries the tree nets of every
-# level with a pin near its macro and takes the one that brings the macro's clock nearest the
-# middle of the registers' arrivals. A gate stands beside the net's pin nearest to its macro
-# and drives the wire to a buffer at the macro: placed at the pin, in a trial, the leaf net's
-# stub to the top of a store column had 380 ps of slew. It is the largest single-row gate,
-# because an SRAM clock pin loads as much as forty flops.
+# 29 ps after the latest register once routed, so each gate now tries tree nets of every level
+# and takes the one that brings the macro's clock nearest the middle of the registers' arrivals,
+# with no more than 45 ps of slew at the gate. A leaf net's gate stands beside the net's pin and
+# drives the wire to a buffer at the macro: placed at the macro, in a trial, the leaf net's stub
+# to the top of a store column had 380 ps of slew. It is the largest single-row gate, because an
+# SRAM clock pin loads as much as forty flops.
 set gate_master [$db findMaster ICGx5_ASAP7_75t_SL]
 set repeater_master [$db findMaster BUFx16f_ASAP7_75t_SL]
 set dbu_per_um [$block getDbUnitsPerMicron]
@@ -208,14 +208,19 @@ dict for {name pin} $gate_pins {
     [$repeater findITerm A] connect $gated
     [$repeater findITerm Y] connect $out
 
-    # nearest pin of each tree net
+    # nearest pin of each tree net, and whether the net feeds other clock buffers
     set nearby {}
+    set upper {}
     foreach net $tree {
         set best inf
         set best_inst ""
+        set feeds_buffers 0
         foreach iterm [$net getITerms] {
             if {![$iterm isInputSignal]} {
                 continue
+            }
+            if {[is_buffer [$iterm getInst]]} {
+                set feeds_buffers 1
             }
             set box [[$iterm getInst] getBBox]
             set distance [expr {abs([$box xMin] - $pin_x) + abs([$box yMin] - $pin_y)}]
@@ -224,16 +229,32 @@ dict for {name pin} $gate_pins {
                 set best_inst [$iterm getInst]
             }
         }
-        if {$best_inst ne ""} {
-            lappend nearby [list $best $net $best_inst]
+        if {$best_inst eq ""} {
+            continue
+        }
+        lappend nearby [list $best $net $best_inst]
+        if {$feeds_buffers} {
+            lappend upper [list $best $net $best_inst]
         }
     }
 
-    # try the eight nearest nets
+    # Try the four nearest nets with the gate beside their pin, and the four nearest upper nets
+    # with the gate beside that pin or beside the repeater. The tops of the east store columns
+    # stand 37 to 58 um from any clock pin, where only a gate at the macro, fed by an upper
+    # net's long branch, comes near the registers' arrivals.
+    set options {}
+    foreach entry [lrange [lsort -real -index 0 $nearby] 0 3] {
+        lassign $entry distance net beside
+        lappend options [list $net $beside $distance]
+    }
+    foreach entry [lrange [lsort -real -index 0 $upper] 0 3] {
+        lassign $entry distance net beside
+        lappend options [list $net $beside $distance] [list $net $repeater $distance]
+    }
     set chosen ""
     set chosen_score inf
-    foreach entry [lrange [lsort -real -index 0 $nearby] 0 7] {
-        lassign $entry distance net beside
+    foreach option $options {
+        lassign $option net beside distance
         set box [$beside getBBox]
         set x [expr {max([$core xMin], min([$box xMax], [$core xMax] - [$gate_master getWidth]))}]
         set y [expr {max([$core yMin], min([$box yMin], [$core yMax] - [$gate_master getHeight]))}]
@@ -243,9 +264,11 @@ dict for {name pin} $gate_pins {
         [$gate findITerm CLK] connect $net
         estimate_parasitics -placement
         set arrival [get_property [get_pins [[$pin getInst] getName]/[[$pin getMTerm] getName]] arrival_max_rise]
-        set score [expr {abs($arrival - $sram_target) + ($arrival > $sram_ceiling ? 1000.0 : 0.0)}]
-        puts [format "cts: %s on %s beside %s (%.1f um): %s at %.1f ps" $name [$net getName] \
-            [$beside getName] [expr {$distance / double($dbu_per_um)}] [[$pin getInst] getName] $arrival]
+        set slew [get_property [get_pins $name/CLK] slew_max_rise]
+        set score [expr {abs($arrival - $sram_target) + ($arrival > $sram_ceiling || $slew > 45.0 ? 1000.0 : 0.0)}]
+        puts [format "cts: %s on %s beside %s (%.1f um from the pin): %s at %.1f ps, gate clock slew %.1f ps" \
+            $name [$net getName] [$beside getName] [expr {$distance / double($dbu_per_um)}] \
+            [[$pin getInst] getName] $arrival $slew]
         if {$score < $chosen_score} {
             set chosen [list $net $x $y $arrival [$beside getName]]
             set chosen_score $score
