@@ -279,11 +279,16 @@ proc move_clock_buffers {list_file} {
         if {![llength $sinks]} {
             stop "$name drives no sink"
         }
-        set group [expr {[llength $registers] < [llength $sinks] ? $registers : $sinks}]
+        set at_leaf [expr {[llength $registers] == [llength $sinks]}]
+        if {![llength $registers]} {
+            puts "$::eco_prefix: $name keeps its place, it drives clock buffers and no register"
+            continue
+        }
+        set group [expr {$at_leaf ? $sinks : $registers}]
         set sx 0.0
         set sy 0.0
         foreach load $group {
-            set box [[$load getInst] getBBox]
+            set box [$load getBBox]
             set sx [expr {$sx + ([$box xMin] + [$box xMax]) / 2.0}]
             set sy [expr {$sy + ([$box yMin] + [$box yMax]) / 2.0}]
         }
@@ -291,7 +296,7 @@ proc move_clock_buffers {list_file} {
         set y [expr {int($sy / [llength $group])}]
 
         # move a leaf buffer
-        if {[llength $registers] == [llength $sinks]} {
+        if {$at_leaf} {
             set old [$inst getLocation]
             $inst setLocation $x $y
             $inst setPlacementStatus PLACED
