@@ -8,7 +8,7 @@ out=${BENCH_OUT:-build/bench-engines$engines}
 jobs=${JOBS:-4}
 runs=${BENCH_RUNS:-workload mixed same_station fill_truncate malformed precoder sequencer registers reset_core reset_reg lifetime random}
 cases=${REUSE_CASES:-slot_reuse}
-invalidate_cases=${INVALIDATE_CASES:-wait_start header_pause}
+invalidate_cases=${INVALIDATE_CASES:-wait_start header_pause round_start}
 mkdir -p "$out"
 
 # Sign-off benches cannot override a parameter, so the top's default is changed in a copy.

@@ -33,7 +33,7 @@ plusargs = ["+case=slot_reuse"]
 [[extra_bench]]
 top = "bfm_invalidate_tb"
 files = ["tb/bfm_invalidate_tb.sv", "tb/bfm_gate_check.sv"]
-plusargs = ["+case=wait_start", "+case=header_pause"]
+plusargs = ["+case=wait_start", "+case=header_pause", "+case=round_start"]
 
 # Modes
 [[mode]]

@@ -2,6 +2,12 @@
 
 `timescale 1ns/1ps
 
+// round start edge counter
+package bfm_round_edge_pkg;
+    bit bound = 1'b0;
+    int hits = 0;
+endpackage
+
 module bfm_invalidate_tb;
 
     localparam int MAX_PRINTED = 40;
@@ -9,9 +15,15 @@ module bfm_invalidate_tb;
     localparam int REPORT_BEATS = 32;
 
     localparam logic [7:0] R_CAPABILITY = 8'h00;
+    localparam logic [7:0] R_CONTROL    = 8'h01;
+    localparam logic [7:0] R_TICK       = 8'h02;
+    localparam logic [7:0] R_TIMEOUT    = 8'h03;
+    localparam logic [7:0] R_STATUS     = 8'h04;
     localparam logic [7:0] R_REPORTS    = 8'h08;
     localparam logic [7:0] R_DROPPED    = 8'h09;
     localparam logic [7:0] R_ABANDONED  = 8'h0A;
+    localparam logic [7:0] R_TIMEOUTS   = 8'h0B;
+    localparam logic [7:0] R_ROUNDS     = 8'h0C;
 
     localparam logic [31:0] ENABLE      = 32'h0000_1000;
     localparam logic [31:0] MU          = 32'h0000_2000;
@@ -124,11 +136,19 @@ module bfm_invalidate_tb;
 
     always @(posedge clk_core) cyc <= cyc + 1;
 
+    // last core clock edge
+    realtime core_rise = 0.0;
+
+    always @(posedge clk_core) core_rise = $realtime;
+
     // register port
+    realtime launched = 0.0;
+
     task automatic reg_access(bit write, logic [7:0] addr, logic [31:0] wdata, output logic [31:0] rdata);
         int waited;
         @(posedge clk_reg);
         while (reg_ack !== 1'b0) @(posedge clk_reg);
+        launched = $realtime;
         #SKEW;
         reg_req = 1'b1;
         reg_write = write;
@@ -549,6 +569,140 @@ module bfm_invalidate_tb;
         header_pause_round(4, 32'd300, 150, 5);
     endtask
 
+    // NDPA descriptors, sampled at mid-cycle
+    int ndpa_sent = 0;
+
+    always @(negedge clk_core) begin
+        if (live && mac_desc_valid === 1'b1 && mac_desc_first === 1'b1 && mac_desc_data[1:0] === 2'd1)
+            ndpa_sent++;
+    end
+
+    localparam int REG_PERIOD_PS = 4000;
+    localparam int LATE_LAUNCH = 20;
+    localparam int RESPONSE_TICKS = 4;
+
+    int edge_trials = 0;
+
+    // Enable entry 0, which starts round A at once and reloads its countdown, then clear
+    // ENABLE again as the countdown runs out and round B starts.
+    task automatic round_start_trial(int trial, int interval, int quarter);
+        logic [31:0] value;
+        logic [31:0] station_status;
+        logic [31:0] status;
+        int period_ps;
+        int phase_ps;
+        int waited;
+        int planned;
+        int timeouts_before;
+        int rounds_before;
+        int sent_before;
+        int hits_before;
+        int timeouts_added;
+        int rounds_added;
+        int rounds_sent;
+        string round_b;
+        string hit;
+        realtime enable_launch;
+        period_ps = $rtoi(period_ns * 1000.0 + 0.5);
+
+        write_reg(8'h11, {16'hFFFF, 16'(interval)});
+        read_reg(R_TIMEOUTS, value);
+        timeouts_before = int'(value[15:0]);
+        read_reg(R_ROUNDS, value);
+        rounds_before = int'(value[15:0]);
+        sent_before = ndpa_sent;
+        hits_before = bfm_round_edge_pkg::hits;
+
+        // Choose the register edge so that the enabling write's request falls in the given
+        // quarter of a core period. The access starts at the next edge and its request rises
+        // two register cycles later.
+        waited = 0;
+        do begin
+            @(posedge clk_reg);
+            phase_ps = ($rtoi(($realtime - core_rise) * 1000.0 + 0.5) + 3 * REG_PERIOD_PS) % period_ps;
+            waited++;
+        end while ((phase_ps < quarter * period_ps / 4 + 10 || phase_ps >= (quarter + 1) * period_ps / 4 - 10)
+                   && waited < 64);
+        if (waited >= 64) fail($sformatf("no register edge in quarter %0d of the core period", quarter));
+        write_reg(cfg_addr(0), 32'd5 | ENABLE);
+        enable_launch = launched;
+
+        // The synchronizer takes the request at the first core edge after it rises, and the
+        // write is performed two edges later. Round B starts interval + 2 edges after the
+        // enabling write, because a tick comes at every edge.
+        planned = (phase_ps + LATE_LAUNCH * REG_PERIOD_PS) / period_ps - interval - 2;
+
+        // clear ENABLE LATE_LAUNCH register cycles after the enabling write
+        while ($realtime < enable_launch + (LATE_LAUNCH - 1) * REG_PERIOD_PS / 1000.0 - 0.5) @(posedge clk_reg);
+        write_reg(cfg_addr(0), 32'd5);
+        if (launched - enable_launch > LATE_LAUNCH * REG_PERIOD_PS / 1000.0 + 0.5)
+            fail($sformatf("late write launched %0.3f ns after the enabling write, planned %0d register cycles",
+                           launched - enable_launch, LATE_LAUNCH));
+
+        // let round B end, then read the counters
+        repeat (40) @(posedge clk_core);
+        read_reg(R_TIMEOUTS, value);
+        timeouts_added = int'(value[15:0]) - timeouts_before;
+        read_reg(R_ROUNDS, value);
+        rounds_added = int'(value[15:0]) - rounds_before;
+        read_reg(status_addr(0), station_status);
+        read_reg(R_STATUS, status);
+        rounds_sent = ndpa_sent - sent_before;
+        round_b = rounds_sent == 2 ? "round B sent" : "no round B";
+        hit = "";
+        if (bfm_round_edge_pkg::hits != hits_before) begin
+            hit = ", on the start edge";
+            edge_trials++;
+        end
+        $display("%s: trial %2d, interval %0d, request %3d ps into the core cycle, planned edge %2d, %s, ROUNDS +%0d, TIMEOUTS +%0d%s",
+                 case_name, trial, interval, phase_ps, planned, round_b, rounds_added, timeouts_added, hit);
+
+        // round A times out, and station 0 counts no timeout in round B
+        if (rounds_sent < 1 || rounds_sent > 2)
+            fail($sformatf("trial %0d: %0d NDPA descriptors, expected round A and at most round B", trial, rounds_sent));
+        if (rounds_added != rounds_sent)
+            fail($sformatf("trial %0d: ROUNDS +%0d, but %0d NDPA descriptors sent", trial, rounds_added, rounds_sent));
+        if (timeouts_added != 1)
+            fail($sformatf("trial %0d: TIMEOUTS +%0d, expected +1 for round A%s", trial, timeouts_added,
+                           rounds_sent == 2 ? ", station 0 timed out in the round where its ENABLE was cleared" : ""));
+        if (station_status[30] !== 1'b0)
+            fail($sformatf("trial %0d: STA_STATUS of station 0 read %08h, still awaiting", trial, station_status));
+        if (status[0] !== 1'b0) fail($sformatf("trial %0d: STATUS read %08h, still in a round", trial, status));
+    endtask
+
+    task automatic run_round_start();
+        int period_ps;
+        int centre;
+        int trial;
+        period_ps = $rtoi(period_ns * 1000.0 + 0.5);
+
+        // a tick at every core edge and short rounds
+        write_reg(R_TICK, 32'd0);
+        write_reg(R_TIMEOUT, RESPONSE_TICKS);
+        write_reg(R_CONTROL, 32'd1);
+
+        // Sweep from three edges early to three edges late, a quarter core period at a time.
+        // The centre interval puts the late write on the start edge of round B.
+        centre = LATE_LAUNCH * REG_PERIOD_PS / period_ps - 2;
+        $display("%s: entry 0 AID 5, TICK 0, TIMEOUT %0d, intervals %0d to %0d", case_name, RESPONSE_TICKS,
+                 centre + 3, centre - 3);
+        trial = 0;
+        for (int early = 3; early >= -3; early--) begin
+            for (int quarter = 0; quarter < 4; quarter++) begin
+                round_start_trial(trial, centre + early, quarter);
+                trial++;
+            end
+        end
+
+        // a sweep that misses the edge tests nothing
+        if (!bfm_round_edge_pkg::bound) begin
+            $display("%s: round start probe not bound, start edge trials not counted", case_name);
+        end else begin
+            $display("%s: %0d of %0d trials cleared ENABLE on the round start edge", case_name, edge_trials, trial);
+            if (edge_trials == 0) fail("no trial cleared ENABLE on the round start edge");
+        end
+    endtask
+
     // run
     initial begin
         logic [31:0] value;
@@ -577,6 +731,7 @@ module bfm_invalidate_tb;
         case (case_name)
             "wait_start":   run_wait_start();
             "header_pause": run_header_pause();
+            "round_start":  run_round_start();
             default:        fail($sformatf("unknown case %s", case_name));
         endcase
 
@@ -586,3 +741,25 @@ module bfm_invalidate_tb;
     end
 
 endmodule
+
+// Round start edge probe. It counts the edges where entry 0 is invalidated as a round
+// starts, for the sweep's report only, and is absent from flattened designs.
+module bfm_round_edge_probe (
+    input wire clk,
+    input wire round_start,
+    input wire invalidate
+);
+
+    initial bfm_round_edge_pkg::bound = 1'b1;
+
+    always @(negedge clk) begin
+        if (round_start === 1'b1 && invalidate === 1'b1) bfm_round_edge_pkg::hits++;
+    end
+
+endmodule
+
+bind bfm_sequencer bfm_round_edge_probe u_round_edge_probe (
+    .clk         (clk),
+    .round_start (round_start),
+    .invalidate  (sta_invalidate[0])
+);
