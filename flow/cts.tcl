@@ -174,6 +174,18 @@ puts [format "cts: registers arrive from %.1f to %.1f ps, SRAM clock pins aimed 
 # drives the wire to a buffer at the macro: placed at the macro, in a trial, the leaf net's stub
 # to the top of a store column had 380 ps of slew. It is the largest single-row gate, because an
 # SRAM clock pin loads as much as forty flops.
+proc sram_score {arrival slew} {
+    global sram_target sram_ceiling
+    set score [expr {abs($arrival - $sram_target)}]
+    if {$arrival > $sram_ceiling} {
+        set score [expr {$score + 1000.0}]
+    }
+    if {$slew > 45.0} {
+        set score [expr {$score + 2000.0}]
+    }
+    return $score
+}
+
 set gate_master [$db findMaster ICGx5_ASAP7_75t_SL]
 set repeater_master [$db findMaster BUFx16f_ASAP7_75t_SL]
 set dbu_per_um [$block getDbUnitsPerMicron]
@@ -265,7 +277,7 @@ dict for {name pin} $gate_pins {
         estimate_parasitics -placement
         set arrival [get_property [get_pins [[$pin getInst] getName]/[[$pin getMTerm] getName]] arrival_max_rise]
         set slew [get_property [get_pins $name/CLK] slew_max_rise]
-        set score [expr {abs($arrival - $sram_target) + ($arrival > $sram_ceiling || $slew > 45.0 ? 1000.0 : 0.0)}]
+        set score [sram_score $arrival $slew]
         puts [format "cts: %s on %s beside %s (%.1f um from the pin): %s at %.1f ps, gate clock slew %.1f ps" \
             $name [$net getName] [$beside getName] [expr {$distance / double($dbu_per_um)}] \
             [[$pin getInst] getName] $arrival $slew]
@@ -274,13 +286,63 @@ dict for {name pin} $gate_pins {
             set chosen_score $score
         }
     }
+
+    # Where no option lands in time with a clean slew, one of the eight nearest upper nets drives
+    # a buffer halfway up or down to the macro, in the gate's own column so that it stays clear of
+    # the macros, and that buffer drives the gate beside the repeater. At the top of the east
+    # columns the nearest upper nets gave 327 to 352 ps, or over 70 ps of slew at the gate.
+    set feed ""
+    if {$chosen_score >= 1000.0} {
+        set feed [odb::dbInst_create $block [$db findMaster BUFx12f_ASAP7_75t_SL] ${name}_feed]
+        $feed setPlacementStatus PLACED
+        set feed_net [odb::dbNet_create $block ${name}_feed_net]
+        $feed_net setSigType CLOCK
+        [$feed findITerm Y] connect $feed_net
+        set box [$repeater getBBox]
+        set gate_x [expr {max([$core xMin], min([$box xMax], [$core xMax] - [$gate_master getWidth]))}]
+        set gate_y [expr {max([$core yMin], min([$box yMin], [$core yMax] - [$gate_master getHeight]))}]
+        $gate setLocation $gate_x $gate_y
+        [$gate findITerm CLK] disconnect
+        [$gate findITerm CLK] connect $feed_net
+        foreach entry [lrange [lsort -real -index 0 $upper] 0 7] {
+            lassign $entry distance net beside
+            set box [$beside getBBox]
+            $feed setLocation $gate_x [expr {([$box yMin] + $gate_y) / 2}]
+            [$feed findITerm A] disconnect
+            [$feed findITerm A] connect $net
+            estimate_parasitics -placement
+            set arrival [get_property [get_pins [[$pin getInst] getName]/[[$pin getMTerm] getName]] arrival_max_rise]
+            set slew [expr {max([get_property [get_pins $name/CLK] slew_max_rise], \
+                [get_property [get_pins ${name}_feed/A] slew_max_rise])}]
+            set score [sram_score $arrival $slew]
+            puts [format "cts: %s behind a buffer on %s from %s (%.1f um from the pin): %s at %.1f ps, slew %.1f ps" \
+                $name [$net getName] [$beside getName] [expr {$distance / double($dbu_per_um)}] \
+                [[$pin getInst] getName] $arrival $slew]
+            if {$score < $chosen_score} {
+                set chosen [list $net $gate_x $gate_y $arrival "a buffer from [$beside getName]" \
+                    $gate_x [expr {([$box yMin] + $gate_y) / 2}]]
+                set chosen_score $score
+            }
+        }
+    }
     if {$chosen eq ""} {
         stop "no clock net near [[$pin getInst] getName]"
     }
-    lassign $chosen net x y arrival beside
+    lassign $chosen net x y arrival beside feed_x feed_y
     $gate setLocation $x $y
     [$gate findITerm CLK] disconnect
-    [$gate findITerm CLK] connect $net
+    if {$feed ne "" && [llength $chosen] > 5} {
+        $feed setLocation $feed_x $feed_y
+        [$feed findITerm A] disconnect
+        [$feed findITerm A] connect $net
+        [$gate findITerm CLK] connect $feed_net
+    } else {
+        if {$feed ne ""} {
+            odb::dbInst_destroy $feed
+            odb::dbNet_destroy $feed_net
+        }
+        [$gate findITerm CLK] connect $net
+    }
     puts [format "cts: %s beside %s for %s on %s (%.1f ps)" $name $beside \
         [[$pin getInst] getName] [$net getName] $arrival]
 }
