@@ -170,17 +170,18 @@ puts [format "cts: registers arrive from %.1f to %.1f ps, SRAM clock pins aimed 
 # the input of a leaf buffer near the pin, and four macros of the east columns arrived 11 to
 # 29 ps after the latest register once routed, so each gate now tries tree nets of every level
 # and takes the one that brings the macro's clock nearest the middle of the registers' arrivals,
-# with no more than 45 ps of slew at the gate. A leaf net's gate stands beside the net's pin and
-# drives the wire to a buffer at the macro: placed at the macro, in a trial, the leaf net's stub
-# to the top of a store column had 380 ps of slew. It is the largest single-row gate, because an
-# SRAM clock pin loads as much as forty flops.
+# with no more than 60 ps of slew at the gate on these estimates, the clock pin limit at TT,
+# since the estimate is at SS. A leaf net's gate stands beside the net's pin and drives the
+# wire to a buffer at the macro: placed at the macro, in a trial, the leaf net's stub to the top
+# of a store column had 380 ps of slew. It is the largest single-row gate, because an SRAM clock
+# pin loads as much as forty flops.
 proc sram_score {arrival slew} {
     global sram_target sram_ceiling
     set score [expr {abs($arrival - $sram_target)}]
     if {$arrival > $sram_ceiling} {
         set score [expr {$score + 1000.0}]
     }
-    if {$slew > 45.0} {
+    if {$slew > 60.0} {
         set score [expr {$score + 2000.0}]
     }
     return $score
@@ -287,9 +288,9 @@ dict for {name pin} $gate_pins {
         }
     }
 
-    # Where no option lands in time with a clean slew, one of the eight nearest upper nets drives
-    # a buffer halfway up or down to the macro, in the gate's own column so that it stays clear of
-    # the macros, and that buffer drives the gate beside the repeater. At the top of the east
+    # Where no option lands in time with a clean slew, one of the six nearest upper nets drives
+    # a buffer beside its pin or halfway up or down to the macro in the gate's own column, clear
+    # of the macros, and that buffer drives the gate beside the repeater. At the top of the east
     # columns the nearest upper nets gave 327 to 352 ps, or over 70 ps of slew at the gate.
     set feed ""
     if {$chosen_score >= 1000.0} {
@@ -304,24 +305,32 @@ dict for {name pin} $gate_pins {
         $gate setLocation $gate_x $gate_y
         [$gate findITerm CLK] disconnect
         [$gate findITerm CLK] connect $feed_net
-        foreach entry [lrange [lsort -real -index 0 $upper] 0 7] {
+        foreach entry [lrange [lsort -real -index 0 $upper] 0 5] {
             lassign $entry distance net beside
             set box [$beside getBBox]
-            $feed setLocation $gate_x [expr {([$box yMin] + $gate_y) / 2}]
-            [$feed findITerm A] disconnect
-            [$feed findITerm A] connect $net
-            estimate_parasitics -placement
-            set arrival [get_property [get_pins [[$pin getInst] getName]/[[$pin getMTerm] getName]] arrival_max_rise]
-            set slew [expr {max([get_property [get_pins $name/CLK] slew_max_rise], \
-                [get_property [get_pins ${name}_feed/A] slew_max_rise])}]
-            set score [sram_score $arrival $slew]
-            puts [format "cts: %s behind a buffer on %s from %s (%.1f um from the pin): %s at %.1f ps, slew %.1f ps" \
-                $name [$net getName] [$beside getName] [expr {$distance / double($dbu_per_um)}] \
-                [[$pin getInst] getName] $arrival $slew]
-            if {$score < $chosen_score} {
-                set chosen [list $net $gate_x $gate_y $arrival "a buffer from [$beside getName]" \
-                    $gate_x [expr {([$box yMin] + $gate_y) / 2}]]
-                set chosen_score $score
+            foreach place {beside halfway} {
+                if {$place eq "beside"} {
+                    set feed_x [$box xMax]
+                    set feed_y [$box yMin]
+                } else {
+                    set feed_x $gate_x
+                    set feed_y [expr {([$box yMin] + $gate_y) / 2}]
+                }
+                $feed setLocation $feed_x $feed_y
+                [$feed findITerm A] disconnect
+                [$feed findITerm A] connect $net
+                estimate_parasitics -placement
+                set arrival [get_property [get_pins [[$pin getInst] getName]/[[$pin getMTerm] getName]] arrival_max_rise]
+                set slew [expr {max([get_property [get_pins $name/CLK] slew_max_rise], \
+                    [get_property [get_pins ${name}_feed/A] slew_max_rise])}]
+                set score [sram_score $arrival $slew]
+                puts [format "cts: %s behind a buffer %s %s on %s (%.1f um from the pin): %s at %.1f ps, slew %.1f ps" \
+                    $name [expr {$place eq "beside" ? "beside" : "halfway from"}] [$beside getName] [$net getName] \
+                    [expr {$distance / double($dbu_per_um)}] [[$pin getInst] getName] $arrival $slew]
+                if {$score < $chosen_score} {
+                    set chosen [list $net $gate_x $gate_y $arrival "a buffer from [$beside getName]" $feed_x $feed_y]
+                    set chosen_score $score
+                }
             }
         }
     }
