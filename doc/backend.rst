@@ -143,16 +143,27 @@ The tree builder would give the gates and the macros behind them a tree of their
 gates' clock pins are disconnected before the tree is built. A store bank's gate drives three
 macros that stand in three columns up to 50 um apart, so the stage first copies each bank's
 gate once for each of its macros; the copies share the enable and the test enable. After the
-tree is built, each gate is swapped to ``ICGx5`` in SLVT and fed from the input of one of the
-four leaf buffers nearest to its macro's clock pin, the one whose input sees the clock edge
-first. The gate stands beside that leaf buffer, and a ``BUFx16f`` just outside the macro's
-halo beside the pin drives the pin. Placed at the pin instead, in a trial, the gates at the
-top of the store columns hung on a leaf net's 40 um stub with 380 ps of slew, and driving the
-pin themselves they left the latest macro at 375.5 ps against 362.9 ps with the buffer
-(estimated at SS before repair). The gate takes the place of release 1.0's ``BUFx16f``, which
-was fed from the nearest leaf buffer's input alone. A gate is slower than that buffer, and the
-macros' inputs need 50 ps of hold, so the macros should arrive with the early registers rather
-than the late ones.
+tree is built, each gate is swapped to ``ICGx5`` in SLVT, and a ``BUFx16f`` just outside the
+macro's halo beside the pin drives the pin, so that the gate drives only a buffer input. The
+stage then times options for the gate's clock and takes the one whose macro arrival is
+nearest the middle of the registers' arrivals, at least 10 ps before the latest register and
+with at most 60 ps of slew at the gate's clock pin (the clock pin limit at TT, on the SS
+estimate):
+
+* the four tree nets with a pin nearest the macro, the gate beside that pin;
+* the four nearest nets that feed other clock buffers, the gate beside their pin or beside the
+  macro's buffer;
+* where none of those lands in time with a clean slew, the six nearest such nets through a
+  ``BUFx12f`` of the gate's own, beside their pin or halfway to the macro in the gate's
+  column, with the gate beside the macro's buffer.
+
+Release 1.1 fed each gate from the input of one of the four leaf buffers nearest its macro.
+In its second release run the four macros at the tops of the east columns arrived 11 to 29 ps
+after the latest register once routed (303.5 to 321.1 ps against 292.2 ps at SS), because no
+leaf stands near them, and set the skew over the requirements' 80 ps. Placed at the pin with a
+leaf net's 40 um stub, in an earlier trial, a gate saw 380 ps of slew. A gate is slower than a
+buffer, and the macros' inputs need 50 ps of hold, so the macros should not arrive with the
+late registers.
 
 The core reset synchronizer's second flop (``u_core_reset.sync_reg``) starts the design's
 longest paths: its synchronous reset fans out through the units' enable logic to thousands
@@ -162,14 +173,15 @@ those paths were the worst at every stage of that trial: -21.3 ps after repair a
 and -7.0 ps after the ECO. After the SRAM gates are hung, the stage tries one buffer of its
 own (``BUFx2`` to ``BUFx12f``) beside the nearest pin of each of the three nets above the
 flop's leaf, and a ``BUFx12f`` there followed by a second buffer beside the flop, and takes
-the option with the earliest edge that comes no more than 10 ps before the earliest
-register's and has at most 45 ps of slew at the flop's clock pin. The skew over all sinks
-(the requirements' 80 ps) so grows by 10 ps at most. On trial 2's scan database the flop
-moved to ``BUFx12f`` and ``BUFx4f`` on the first-level net, 287.0 ps against 295.2 ps for the
-earliest register, and repair at global route then ended at +7.1 ps of setup instead of
--21.3 ps. The flop's data input comes from the synchronizer's first stage with nothing
-between, so that path keeps most of the cycle; its scan input gets hold repair like any
-other.
+the option with the earliest edge that comes at least 5 ps after the earliest register's on
+the placement estimate and has at most 45 ps of slew at the flop's clock pin. Routing brings a
+branch from an upper net in earlier than the registers' leaves: in the second release run of
+1.1, whose stage allowed the flop 10 ps before the earliest register, a branch estimated 8 ps
+before it was routed 19 ps before it and set the earliest sink. On trial 2's scan database the
+flop moved to ``BUFx12f`` and ``BUFx4f`` on the first-level net, and repair at global route then
+ended at +7.1 ps of setup instead of -21.3 ps. The flop's data input comes from the
+synchronizer's first stage with nothing between, so that path keeps most of the cycle. Its
+scan input gets hold repair like any other.
 
 After the tree is built, the constraints are read again with ``::clock_tree_built`` set, so
 the port budgets count from the mean clock arrival at the registers. Repair then runs at the
@@ -226,10 +238,13 @@ slew at TT against the sign-off's 60 ps, since that buffer stood about 50 um fro
 corner and lists each clock buffer that drives a register clock pin over 55 ps there.
 ``flow/eco_fix.tcl`` then reads the ECO database with that extraction at both corners, puts a
 ``BUFx6f`` beside the driver of each net with a pin over its slew limit, moves each listed
-clock buffer to the middle of its sinks, legalizes only those cells, takes out the wiring of
+leaf clock buffer to the middle of its sinks, legalizes only those cells, takes out the wiring of
 the changed nets and writes ``fix/eco_repaired.odb``, which ``flow/eco_route.sh`` routes as in
 the ECO stage. On the release database the check found exactly the two cases that the
-sign-off had found.
+sign-off had found. A listed buffer that also drives clock buffers stays where it is, and its
+registers get a ``BUFx4f`` leaf of their own in their middle: in the second release run of 1.1
+a third-level buffer moved to the middle of its sinks made ``u_regs.u_req_sync.meta_reg``
+8.6 ps earlier than every other register but the synchronizer.
 
 Timing round on the fixed ECO
 =============================

@@ -236,7 +236,8 @@ Address  Name           Type  Fields
                               or where it drops the report at its first body beat
 0x05     LAST_REPORT    RO    [23:0] change total of the last commit, [27:24] its station
 0x08     REPORTS        RO    [15:0] committed reports, wrapping
-0x09     DROPPED        RO    [15:0] reports dropped at the header, wrapping
+0x09     DROPPED        RO    [15:0] reports dropped at the header or first body beat,
+                              wrapping
 0x0A     ABANDONED      RO    [15:0] accepted reports that did not commit, wrapping
 0x0B     TIMEOUTS       RO    [15:0] stations that timed out, wrapping
 0x0C     ROUNDS         RO    [15:0] sounding rounds started, wrapping
