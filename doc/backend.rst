@@ -157,6 +157,10 @@ estimate):
   ``BUFx12f`` of the gate's own, beside their pin or halfway to the macro in the gate's
   column, with the gate beside the macro's buffer.
 
+In the release 1.2 run nine gates hung on the first-level net ``clknet_1_1_0`` (the two at
+the top of the east columns through a buffer of their own) and two on third-level nets, and
+the macros' clocks came to 290.8 to 320.3 ps against the registers' 270.3 to 329.9 ps
+(estimated at SS). Routed, the earliest and latest sinks at both corners are registers.
 Release 1.1 fed each gate from the input of one of the four leaf buffers nearest its macro.
 In its second release run the four macros at the tops of the east columns arrived 11 to 29 ps
 after the latest register once routed (303.5 to 321.1 ps against 292.2 ps at SS), because no

@@ -8,7 +8,7 @@ once per radio. The three copies share one set of views. The core runs on ``clk_
 vertical M9 straps. The ports and protocols are defined in the Interface specification and the
 function in the Specification.
 
-Figures are the closure run's unless another run is named (runs/closure-run.rst).
+Figures are the release 1.2 run's unless another run is named (runs/release-1.2.rst).
 
 Hand-off views
 ==============
@@ -70,18 +70,18 @@ the spread of the arrival: the SS figure at FF would move the hold requirement o
 by about 80 ps, more than the inputs' hold margin at FF.
 
 ``make views`` measures the arrivals with the sign-off tool's SDC helper on the final database,
-with ``bfm.spef``, the constraints' derates and no port driver. On the release 1.0 database
-(the closure run's) they are:
+with ``bfm.spef``, the constraints' derates and no port driver. On the release 1.2 database
+they are:
 
 ====== ====== ============ ============
 Mode   Corner clk_core     clk_reg
 ====== ====== ============ ============
-func   SS     249.9 ps     66.5 ps
-func   TT     197.0 ps     53.1 ps
-func   FF     169.8 ps     46.5 ps
-shift  SS     258.4 ps     66.5 ps
-shift  TT     205.0 ps     53.1 ps
-shift  FF     177.9 ps     46.5 ps
+func   SS     237.9 ps     58.2 ps
+func   TT     186.5 ps     45.5 ps
+func   FF     160.0 ps     38.9 ps
+shift  SS     243.5 ps     58.2 ps
+shift  TT     194.1 ps     45.5 ps
+shift  FF     169.2 ps     38.9 ps
 ====== ====== ============ ============
 
 The sign-off reads the constraints under ``constraints/`` instead. They take the arrival from
@@ -132,9 +132,9 @@ Outline and pins
 ================
 
 The block is a rectangle of 3:2 width to height, sized from the frozen RTL's area at 53%
-starting utilization with a 5.4 um margin around the core. The closure run's floorplan gives a
-die of 211.410 x 140.940 um (Floorplan, section Outline), and the sign-off holds the die area
-to at most 29,810.1 um2. The abstract's SIZE is 211.410 x 140.940 um (closure run).
+starting utilization with a 5.4 um margin around the core. The floorplan gives a die of
+211.410 x 140.940 um (Floorplan, section Outline), and the sign-off holds the die area to at
+most 29,810.1 um2. The abstract's SIZE is 211.410 x 140.940 um.
 
 Signal pins lie on the die edge, at least 0.096 um apart, on M5 on the north and south edges
 and on M4 on the east and west edges. ``clk_core`` enters on the south edge 0.5 to 3.0 um from
@@ -164,22 +164,22 @@ Power
 The supply pins are the block's vertical M9 straps, VDD and VSS, each 1.6 um wide. Straps of
 one net stand 10.8 um apart, the VSS straps lie halfway between the VDD straps, and the first
 VDD strap is centred 2.7 um from the die's west edge. An M8 and M9 ring joins the straps at
-both ends (Floorplan, section Power grid). The block has 20 M9 pins of VDD and 21 of VSS
-(closure run). Connect every strap.
+both ends (Floorplan, section Power grid). The block has 20 M9 pins of VDD and 21 of VSS.
+Connect every strap.
 
 The static drop limit is 3% of the supply on each rail at the typical corner (21 mV at 0.7 V).
 It is the block's own share, measured by the sign-off's ir check with each net fed at its M9
 pins as ideal sources, at the workload's power. Each SRAM macro draws its own Liberty power
 plus the 4 mW that the requirements give it (7.0 mW a store macro and 9.9 mW the report buffer
-in release 1.0; 1.1's gated macros draw less Liberty power), so the macros carry more than
-4 mW each in this figure.
+in release 1.0, whose macros were not gated), so the macros carry more than 4 mW each in this
+figure.
 
-========= ====================== ==================================== =========================================
-Rail      Release 1.1 run        Closure run (release 1.0)            First whole sign-off run
-========= ====================== ==================================== =========================================
-VDD       1.13% (7.9 mV)         1.87% (13.1 mV)                      2.03% (14.2 mV)
-VSS       1.49% (10.4 mV)        2.04% (14.3 mV)                      1.83% (12.8 mV)
-========= ====================== ==================================== =========================================
+========= ================ ================ ==========================
+Rail      Release 1.2 run  Release 1.1 run  Closure run (release 1.0)
+========= ================ ================ ==========================
+VDD       1.13% (7.9 mV)   1.13% (7.9 mV)   1.87% (13.1 mV)
+VSS       1.85% (12.9 mV)  1.49% (10.4 mV)  2.04% (14.3 mV)
+========= ================ ================ ==========================
 
 The drop in your grid up to the straps adds to the block's own, so your grid must keep its
 drop within what your supply tolerance leaves after the block's 3%, at each of the three
@@ -211,17 +211,14 @@ budgets count.
 ====== =============== ========== =============
 Corner Insertion delay Skew       Mean arrival
 ====== =============== ========== =============
-SS     319.5 ps        70.4 ps    249.9 ps
-FF     228.8 ps        65.4 ps    169.8 ps
+SS     304.0 ps        72.7 ps    237.9 ps
+FF     211.8 ps        61.5 ps    160.0 ps
 ====== =============== ========== =============
 
-These are the closure run's figures: insertion and skew from the clock tree report in
-``make signoff``, over 7,167 ``clk_core`` sinks with the 11 SRAM clock pins, and the mean
-arrival of the functional mode from ``make views`` on the same database. The mean arrival of
-both clocks at every corner and in both modes is given in section Boundary constraints.
-
-The second pass had measured 311.0 ps and 56.1 ps at SS, and 218.4 ps and 52.6 ps at FF
-(run record Clock insertion delay at SS, section On the routed layout).
+Insertion and skew come from the clock tree report in ``make signoff``, over the 7,169 ``clk_core``
+sinks (7,158 registers and the 11 SRAM clock pins), and the mean arrival of the functional mode from ``make
+views`` on the same database. The mean arrival of both clocks at every corner and in both
+modes is given in section Boundary constraints.
 
 To balance a copy with the radio's other blocks, let your tree reach its ``clk_core`` pin
 earlier than your own registers by the block's mean arrival at that corner. The timing models
@@ -299,33 +296,33 @@ operation tie ``scan_en`` and ``test_mode`` to 0.
 The scan flops have only an inverting output, so a chain of odd length delivers the shifted
 pattern inverted at its ``scan_out`` and a chain of even length delivers it true.
 
-====== ========== ==============================
-Chain  Clock      Flops (closure run)
-====== ========== ==============================
-0, 3   clk_core   1,023 each
-1, 2,  clk_core   1,022 each
-4 to 6
-7      clk_reg    82
-====== ========== ==============================
+===== ========== ===== ================
+Chain Clock      Flops At ``scan_out``
+===== ========== ===== ================
+0     clk_core   1,023 inverted
+1     clk_core   1,023 inverted
+2     clk_core   1,022 true
+3     clk_core   1,023 inverted
+4     clk_core   1,022 true
+5     clk_core   1,023 inverted
+6     clk_core   1,022 true
+7     clk_reg    82    true
+===== ========== ===== ================
 
-The chains hold all 7,238 scan flops. Chains 0 and 3 are of odd length and deliver the
-pattern inverted; the others deliver it true.
+The chains hold all 7,240 scan flops, 7,158 of them on ``clk_core``. The lengths are the
+stitching of the release 1.2 layout, and the scan shift simulation of ``make signoff`` found
+the same length and polarity on each chain of its final netlist.
 
 Power
 =====
 
 The block's power at TT is measured by the sign-off's power check on the final netlist with
 its parasitics, on the activity of the bench's sustained workload (four back-to-back 64-tone
-two-column reports) at the 941 ps period. Release 1.1 measures 55.4 mW for each copy (release
-1.1 run): 10.7 mW in the standard cells (2.8 mW in the clock network, 4.5 mW in the registers
-and 3.4 mW in the other logic), 4.6 mW from the ten SRAM macros' own Liberty, whose clocks are
-now gated, and 40 mW that the sign-off adds at 4 mW a macro. Release 1.0 was 87.5 mW in the
-closure run:
-14.7 mW in the standard cells (4.3 mW in the clock network, 6.6 mW in the registers and
-3.8 mW in the other logic), 32.8 mW from the ten SRAM macros' own Liberty (2.99 mW a store
-macro and 5.85 mW the report buffer, nearly all of it in their clock pins) and 40 mW that the
-sign-off adds at 4 mW a macro (runs/power-area-baseline.rst). The first
-whole sign-off run measured 87.2 mW (run record First whole sign-off run).
+two-column reports) at the 941 ps period. Release 1.2 measures 54.3 mW for each copy:
+9.7 mW in the standard cells, 4.6 mW from the ten SRAM macros' own Liberty, whose clocks are
+gated, and 40 mW that the sign-off adds at 4 mW a macro. Release 1.1 measured 55.4 mW (release
+1.1 run) and release 1.0, whose SRAM clocks were not gated, 87.5 mW (closure run,
+runs/power-area-baseline.rst).
 
 Estimates
 =========

@@ -67,3 +67,11 @@ With the kit's small cells
 floorplan check (``utilization 47.28% is not 53% +/- 1``, mended in 05562cc); at 49baa48 it
 passed in 930 s (15.5 minutes), beside the second release run's detailed route; at 9e95619 it
 passed in 830 s (13.8 minutes), beside that run's sign-off and scripts.
+
+Release 1.2
+===========
+
+``.ci/run`` in a fresh clone with ``HOME`` empty passed at 84b70d4 in 761 s (12.7 minutes),
+beside the release 1.2 run's clock tree stage, and at e4243fc in 776 s (12.9 minutes), beside
+its detailed route. Its ``coverage`` and ``mutants`` checks took 72 s and 188 s there, against
+49 s and 155 s at 84b70d4, which had the late invalidation bench without its round start case.

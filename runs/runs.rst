@@ -53,6 +53,12 @@ sign-off run 2 (whole)    sign-off        +12.7     0         +9.8 FF  -        
 1.1 run 2, ECO            ECO, routed     -123.8    -1,468    +9.5 FF  0          0      109 hold cells, 47 slew buffers
 1.1 run 2, timing round   final           +21.4     0         +11.7 FF 0          0      6 delay cells buffered
 1.1 run 2, sign-off       sign-off        +21.4     0         +11.7 FF -          0      29 passed, 6,993 um2 cells
+1.2, clock tree           clock tree      +7.4      0         +6.6 FF  -          -      SRAM gates by arrival
+1.2, global route         global route    +7.2      0         +10.0 FF 0          -      457,613 um
+1.2, detailed             detailed route  +13.1     0         -2.9 FF  0          0      362,529 um
+1.2, ECO                  ECO, routed     +6.7      0         +0.6 FF  0          0      124 hold cells, 28 slew buffers
+1.2, timing round         final           +9.6      0         +11.9 FF 0          0      2 delay cells buffered
+1.2, sign-off             sign-off        +5.6      0         +11.9 FF -          0      PASS, 7,000 um2 cells
 ========================= =============== ========= ========= ======== ========== ====== =================
 
 Place 1 used a stand-in extractor and no setup repair, and its worst paths all started at the
@@ -92,6 +98,10 @@ row the final extraction, and the sign-off row the hand-run ``signoff run`` with
 ``--record``, whose only failed check is ``record``. The run stopped in ``make signoff`` at the
 clock tree script: 102.6 ps of skew at SS against 80 ps. Its scan shift simulation and
 four-state reset check pass on the final netlist.
+
+The 1.2 rows are the release 1.2 run (runs/release-1.2.rst), with the clock tree stage of
+e4243fc. Slack columns are read as in the second release run of 1.1, and the sign-off row is
+``make signoff SIGNOFF_ARGS=--record``.
 
 Sign-off run 1 is ``signoff run signoff/bfm.toml -j 8 --record`` on back end 3's layout
 (runs/signoff-first-run.rst). Its hold figure is the worst over both modes and all corners
