@@ -106,9 +106,9 @@ e4243fc. Slack columns are read as in the second release run of 1.1, and the sig
 Sign-off run 1 is ``signoff run signoff/bfm.toml -j 8 --record`` on back end 3's layout
 (runs/signoff-first-run.rst). Its hold figure is the worst over both modes and all corners
 (shift mode, FF), and its DRC column gives the routing check's six markers and the deck's 85
-M7.W.2 markers. ``runs/signoff.csv`` holds that run's main figures; it is written by the
-sign-off command's ``--record`` and not edited by hand. ``runs/layout_routed.png`` is drawn
-from the closure run's final GDS and database (release 1.0) by ``make picture``
+M7.W.2 markers. ``runs/signoff.csv`` is written by the sign-off command's ``--record`` and not
+edited by hand, and holds the release 1.2 run's main figures. ``runs/layout_routed.png`` is
+drawn from the release 1.2 run's final GDS and database by ``make picture``
 (flow/route_image.py).
 
 ECO trial 2 is ``flow/route_spef.tcl`` and then ``flow/eco.tcl`` on back end 3's routed database, filled on a
