@@ -10,92 +10,92 @@ three times in the SoC.
 
 ![Routed layout](runs/layout_routed.png)
 
-The routed layout of release 1.1 (the release 1.1 run's final database): wiring on M3 to M7 in
+The routed layout of release 1.2 (the release 1.2 run's final database): wiring on M3 to M7 in
 pale colours and the M9 supply straps in grey, with the floorplan drawn over it. The store's
 nine SRAM macros stand in three-high columns on the east, each framed and named by bank and
 slice, and the report buffer stands at the north. Each coloured outline encloses the area
 where most of a unit's named registers lie. The precoder and the register port are too small
 to outline. Drawn from the GDS and the database by `make picture` (flow/route_image.py).
 
-**Release 1.0** (commit 4b01ddc, runs/release-1.0.rst) is signed off: on the closure run's
-layout, `make signoff` ended `SIGNOFF PASS bfm: 29 passed; not applicable: frozen, antenna,
-rebuilt, levels, record` in both modes at SS, TT and FF, the project's own post-layout scripts
-all pass on the same routed, extracted database, and `signoff run signoff/bfm.toml --release`
-ended `SIGNOFF PASS bfm: 30 passed; not applicable: frozen, antenna, rebuilt, levels`
-(runs/closure-run.rst). Release 1.0 stays buildable from its commit, and the targets table
-below gives its figures.
+**Release 1.2** is the layout of the release 1.2 run at e4243fc (runs/release-1.2.rst). Its
+RTL mends one rule of the Specification, section Slots: a report whose station entry is
+invalidated (a STA_CFG write that changes the AID or clears ENABLE) after its AID lookup and
+before its start reaches the slot manager no longer commits to that entry. A write up to the
+report's first body beat drops it, and a later one abandons it. An entry invalidated on a
+round's first edge is no longer awaited by that round. The late invalidation bench
+(`tb/bfm_invalidate_tb.sv`) fails on the RTL before the mend and passes on it at two and three
+engines (its two report cases also at one). The flow is release 1.1's second release run's (the kit's small cells, a timing
+round after the fix stage) with a clock tree stage that hangs each SRAM clock gate where its
+macro's clock lands among the registers' and keeps the reset synchronizer's branch no earlier
+than the earliest register. On that layout `make signoff SIGNOFF_ARGS=--record` ended
+`SIGNOFF PASS bfm: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record` in both modes at SS, TT and FF, with the project's own post-layout scripts passing
+on the same database, and `signoff run signoff/bfm.toml --release` ended `SIGNOFF PASS bfm: 30 passed; not applicable: frozen, antenna, rebuilt, levels`.
+It meets every target of the requirements, including the 80 ps clock skew at SS that the
+second release run of 1.1 missed, and the release's power, area, wire and hold targets. It
+misses one release target: setup slack at SS is +5.6 ps against release 1.0's +12.7 ps (Open
+items).
 
-**Release 1.1** is the layout of the release 1.1 run, with the flow of commit 45007d6
-(runs/release-1.1.rst): the RTL with clock gates for the SRAM macros and for the register
-groups that the workload seldom writes (runs/rtl-freeze.rst, from the baseline in
-runs/power-area-baseline.rst), tests for the gates (design review finding R11), and a flow with
-timing-driven placement, scan chains ordered by clock net, delay cells for hold, an earlier
-clock for the core reset synchronizer, an ECO that routes in sessions of its own and a fix
-stage on the routed ECO. On that layout `make signoff` ended `SIGNOFF PASS bfm: 29 passed; not
-applicable: frozen, antenna, rebuilt, levels, record` in both modes at SS, TT and FF, with the
-project's own post-layout scripts passing on the same database; and `signoff run
-signoff/bfm.toml --release` on the same database ended `SIGNOFF PASS bfm: 30 passed; not
-applicable: frozen, antenna, rebuilt, levels`. It meets the power, SRAM power, cell power and
-wire targets of the release and misses three: standard-cell area, and setup and hold against
-release 1.0's margins (Open items). Trial runs are recorded in runs/release-1.1-trials.rst.
+**Release 1.1** (commit 0fa7aa1, flow 45007d6, runs/release-1.1.rst) added clock gates for the
+SRAM macros and for the register groups that the workload seldom writes, with their tests
+(design review finding R11), and a flow with timing-driven placement, scan chains ordered by
+clock net, delay cells for hold, an earlier clock for the core reset synchronizer, an ECO that
+routes in sessions of its own and a fix stage on the routed ECO. It was signed off
+(`SIGNOFF PASS`, 29 and 30 passed) and missed three of its own targets: standard-cell area, and
+setup and hold against release 1.0's margins. A second release run with the small cells met
+them but failed the requirements' clock skew at SS (102.6 ps) and was not released
+(runs/release-1.1-second-run.rst).
 
-**A second release run** (runs/release-1.1-second-run.rst) took the same RTL through the flow
-with the kit's small cells in mapping and repair and a timing round after the fix stage. Its
-layout meets all three missed targets (6,993 um2 of standard cells, setup +21.4 ps at SS,
-hold +11.7 ps at FF) and every sign-off check but `record` (which compares with release 1.1's
-figures), but the project's clock tree script fails at SS: 102.6 ps of skew against the
-requirements' 80 ps, between the reset synchronizer's early clock and the last SRAM clock.
-It is not released. The flow at the head of `main` is that run's: `make signoff` there stops
-at the clock tree check. Release 1.1 is rebuilt from its release commit, 0fa7aa1.
+**Release 1.0** (commit 4b01ddc, runs/release-1.0.rst) is signed off on the closure run's layout
+(runs/closure-run.rst). Each release stays buildable from its commit.
 
-| Figure | Release 1.0 | Release 1.1 | Release 1.1 target |
-|---|---|---|---|
-| Total power at TT, `test=workload` | 87.5 mW | 55.4 mW | at most 75.0 mW: met |
-| SRAM power from their Liberty | 32.8 mW | 4.6 mW (the sign-off adds 40 mW more, 4 mW a macro) | at most 20.0 mW: met |
-| Standard-cell power | 14.7 mW | 10.7 mW: clock network 2.8, registers 4.5, other logic 3.4 | at most 14.7 mW: met |
-| Standard-cell area (`cell_area_um2`) | 8,190 um2 | 7,867 um2 | at most 7,700 um2: **missed** |
-| Wire length | 525,420 um | 380,818 um | at most 450,000 um: met |
-| Setup slack at SS | +12.7 ps | +4.8 ps | no less than 1.0's: **missed** |
-| Hold slack at FF | +9.8 ps | +3.8 ps | no less than 1.0's: **missed** |
-| Requirements' targets, outline, locked limits | met, SIGNOFF PASS | met, SIGNOFF PASS in both modes | met |
+| Figure | Release 1.0 | Release 1.1 | Release 1.2 | Target |
+|---|---|---|---|---|
+| Total power at TT, `test=workload` | 87.5 mW | 55.4 mW | 54.3 mW | at most 75.0 mW |
+| SRAM power from their Liberty | 32.8 mW | 4.6 mW | 4.6 mW (the sign-off adds 40 mW more, 4 mW a macro) | at most 20.0 mW |
+| Standard-cell power | 14.7 mW | 10.7 mW | 9.7 mW | at most 14.7 mW |
+| Standard-cell area (`cell_area_um2`) | 8,190 um2 | 7,867 um2 | 7,000 um2 | at most 7,700 um2 |
+| Wire length | 525,420 um | 380,818 um | 363,370 um | at most 450,000 um |
+| Setup slack at SS | +12.7 ps | +4.8 ps | +5.6 ps (**missed**) | no less than +12.7 ps |
+| Hold slack at FF | +9.8 ps | +3.8 ps | +11.9 ps | no less than +9.8 ps |
+| Clock skew at SS, SRAM clock pins included | 70.4 ps | 78.3 ps | 72.7 ps | at most 80 ps |
 
-Figures are the release 1.1 run's sign-off (`runs/signoff.csv`); release 1.0's are its sign-off
-run 2.
+Figures are each release's sign-off (`runs/signoff.csv` holds release 1.2's) and the project's
+clock tree script in the same `make signoff`.
 
 ## Targets
 
-### Release 1.1
+### Release 1.2
 
-Figures on the layout are from the release 1.1 run (runs/release-1.1.rst): the sign-off run
-that ends `make signoff SIGNOFF_ARGS=--record` at 45007d6, whose main figures are in
+Figures on the layout are from the release 1.2 run (runs/release-1.2.rst): the sign-off run
+that ends `make signoff SIGNOFF_ARGS=--record` at e4243fc, whose main figures are in
 `runs/signoff.csv`, and the project's own scripts in the same make run.
 
-| Target | Limit | Release 1.1 | Release 1.0 |
+| Target | Limit | Release 1.2 | Release 1.1 |
 |---|---|---|---|
 | Throughput: four MU two-column reports stored | 2,400 cycles at two engines | 1,995 cycles | 1,995 cycles |
-| Testbench runs | all pass | all pass on the RTL, and on the synthesized and final netlists (`bench`, `gatesim`) | 12 of 12, same |
-| Line and branch coverage | 90% | 99.2% and 98.8% | 99.1% and 98.8% |
-| Mutants caught | 26 of 30 and 14 of 20 | 26 of 30 and 19 of 20 (survivors under Open items) | 27 of 30 and 20 of 20 |
-| Core clock, setup | 941 ps at SS | +4.8 ps at SS (core reset fan-out into engine 0's lane registers); shift mode +793.1 ps | +12.7 ps |
-| Hold | 0 ps at every corner, both modes | +3.8 ps at FF in both modes (`cmp_new` into bank 1's write data), +17.2 ps at TT | +9.8 ps |
-| Slew, capacitance, fanout | Liberty's | no pin over at any corner in either mode | same |
-| Routing | no marker | no marker, open or short | same |
-| DRC | no class beyond a stock block's | passes on 166 distinct windows of 330 over five draws; 20,738 markers in 16 rules that stock blocks also break are not judged (whole run's draw) | 132 windows over two draws |
-| LVS | clean | passes (metal and vias traced to every pin; the kit has no device-level deck) | same |
-| Port budgets | MAC 424 ps, precoder 376 ps, register port 2.0 ns | in the constraints; port skew 28.8 ps against 47.1 ps at SS | 36.8 ps |
-| Clock insertion and skew | 350 ps and 80 ps | 331.1 / 78.3 ps at SS, 230.2 / 60.5 ps at FF, routed and extracted, SRAM clock pins included (`scripts/clock_tree_report.tcl`); the earliest sink at SS is the core reset synchronizer, given an early clock | 319.5 / 70.4 ps SS, 228.8 / 65.4 ps FF |
-| Clock pin slew at TT | 60 ps | 46.4 ps | passed |
-| SLVT share of cells | 32% | 1.6% (856 of 52,329 standard cells) | 1.1% |
-| Static IR drop per rail | 3% | 1.13% on VDD (7.9 mV), 1.49% on VSS (10.4 mV); each SRAM macro at its Liberty power plus 4 mW (an estimate) | 1.87% and 2.04% |
-| Power | (reported) | 55.4 mW at TT on the workload run: 10.7 mW in the standard cells, 4.6 mW from the SRAM macros' Liberty and 40 mW that the sign-off adds at 4 mW a macro (an estimate) | 87.5 mW |
-| Outline | 3:2 die at 53% starting utilization, at most 29,810.1 um2 | die 211.410 x 140.940 um, core 200.610 x 130.140 um, 55.8% used at the end | same outline |
-| Scan chains | eight, one clock each | 8 chains (7 x 1,022 to 1,023 flops on `clk_core`, 82 on `clk_reg`), shift simulation passes on the final netlist | same |
+| Testbench runs | all pass | all pass on the RTL, and on the synthesized and final netlists (`bench`, `gatesim`); the late invalidation bench's three cases pass at one, two and three engines | all pass |
+| Line and branch coverage | 90% | 99.2% and 98.8% (938 of 946 lines, 425 of 430 branches) | 99.2% and 98.8% |
+| Mutants caught | 26 of 30 and 14 of 20 | 27 of 30 (one more proved equivalent) and 19 of 20 (survivors under Open items) | 26 of 30 and 19 of 20 |
+| Core clock, setup | 941 ps at SS | +5.6 ps at SS, an input port path (`mac_desc_ready` into `mac_desc_valid_raw_reg`); registers alone +9.6 ps (the flow's final extraction, `cmp_old[157]` into the change monitor); shift mode +815.0 ps | +4.8 ps |
+| Hold | 0 ps at every corner, both modes | +11.9 ps at FF in both modes (`g_engine[0]` matrix into the store's data buffer), +18.4 ps at TT | +3.8 ps at FF |
+| Slew, capacitance, fanout | Liberty's | no pin over at any corner in either mode; worst slew 289 ps at SS against 320 ps | no pin over |
+| Routing | no marker | no marker, open or short; the router ended with none in its 5th iteration | no marker |
+| DRC | no class beyond a stock block's | passes on 128 distinct windows of 330 over three draws (the whole run's, `--seed 2` and `--seed 3`); 22,212 markers in 15 rules that stock blocks also break are not judged (whole run's draw) | 166 windows over five draws |
+| LVS | clean | passes (metal and vias traced to every pin; the kit has no device-level deck) | passes |
+| Port budgets | MAC 424 ps, precoder 376 ps, register port 2.0 ns | in the constraints; port skew 29.0 ps against 47.1 ps at SS | 28.8 ps |
+| Clock insertion and skew | 350 ps and 80 ps | 304.0 / 72.7 ps at SS, 211.8 / 61.5 ps at FF, routed and extracted, SRAM clock pins included (`scripts/clock_tree_report.tcl`); the earliest sink is `u_change_monitor.magnitude[7]` behind the change monitor's gate, the latest `cmp_old[50]` | 331.1 / 78.3 ps SS, 230.2 / 60.5 ps FF |
+| Clock pin slew at TT | 60 ps | 50.9 ps (`cmp_new[131]`) | 46.4 ps |
+| SLVT share of cells | 32% | 3.5% (1,887 of 54,378 standard cells) | 1.6% |
+| Static IR drop per rail | 3% | 1.13% on VDD (7.9 mV), 1.85% on VSS (12.9 mV); each SRAM macro at its Liberty power plus 4 mW (an estimate) | 1.13% and 1.49% |
+| Power | (reported) | 54.3 mW at TT on the workload run, of which 40 mW the sign-off adds at 4 mW a macro (an estimate) | 55.4 mW |
+| Outline | 3:2 die at 53% starting utilization, at most 29,810.1 um2 | die 211.410 x 140.940 um, core 200.610 x 130.140 um (the frozen RTL's 53%), this netlist's synthesized cells at 47.32% of the core, used at the end | same outline |
+| Scan chains | eight, one clock each | 8 chains (chains 0 to 6 of 1,022 or 1,023 flops on `clk_core`, 82 on `clk_reg`, 7,240 flops), shift simulation passes on the final netlist | same counts |
 | Control outputs after each reset | never unknown | no unknown in the four-state simulation | same |
-| CI time | about 20 minutes | 12.6 minutes in a clean clone beside the release run's first stages (commit 58ccc11) | 17.1 minutes |
+| CI time | about 20 minutes | 12.9 minutes in a clean clone beside the release 1.2 run's detailed route (commit e4243fc) | 12.6 minutes |
 
-The named risk paths have +525.3 ps (the store's three-bank read mux, an estimate), +37.1 ps
-(the change total's accumulate loop) and +4.8 ps (the engines' lanes, now on the reset
-fan-out) of setup slack at SS (`scripts/risk_paths.tcl` in the release 1.1 run).
+The named risk paths have +336.9 ps (the store's three-bank read mux, an estimate), +66.8 ps
+(the change total's accumulate loop) and +22.4 ps (the engines' lanes, on the core reset's
+fan-out) of setup slack at SS (`scripts/risk_paths.tcl` in the release 1.2 run).
 
 ### Release 1.0
 
@@ -143,7 +143,9 @@ goal). The core holds three store macros stacked with the 0.096 um gaps that M4 
 needs, so the store stands in three-high bit-slice columns (design review finding R10).
 Neither whole sign-off run called for an RTL change; a reset distribution change prepared
 against the first run's setup paths was not needed once the closure run's worst paths moved
-elsewhere (runs/rtl-freeze.rst).
+elsewhere (runs/rtl-freeze.rst). Release 1.2 changes `bfm_unpacker`, `bfm_sequencer` and their
+connection in `bfm` (c49c749) to mend the late invalidation; the outline stays the frozen RTL's,
+and the floorplan check holds the netlist to it.
 
 ## Building and testing
 
@@ -158,15 +160,15 @@ the timing iterations that the full flow's placement runs), stitches the scan ch
 globally placed database, runs the tool's early checks on it, and holds
 it to the floorplan and scan targets (utilization, 3:2 die, macro legality, orientation and
 stacking gap, channels, pin sides, routing layers, eight chains of one clock each). In a
-fresh clone with an empty `HOME`, `.ci/run` took 17.1 minutes on an idle machine and 21.3
-minutes beside a sign-off run (runs/ci-time.rst).
+fresh clone with an empty `HOME`, `.ci/run` took 12.9 minutes at e4243fc beside the release
+1.2 run's detailed route (runs/ci-time.rst).
 
 `make signoff` rebuilds the block from a clean checkout to GDS: placement, scan stitching, the
 clock tree, global and detailed routing, an ECO stage on the routed database, a fix stage on
 the routed ECO (slew of the ECO's new nets, clock slew at the typical corner), a timing round
-on the fixed ECO (setup and hold on its own extraction), fill and the GDS (3 hours 15 minutes
-to the GDS in the second release run of 1.1, most of it in the detailed routes). At the head
-of `main` it stops at the clock tree script (Open items, Release 1.1 clock skew).
+on the fixed ECO (setup and hold on its own extraction), fill and the GDS (3 hours 2 minutes from the
+clock tree to the GDS in the release 1.2 run, most of it in the SRAM gates' options and the
+detailed routes, and 38 minutes more from the GDS to the sign-off's verdict).
 It then runs the project's own post-layout scripts (the floorplan check on the final database,
 clock insertion and skew at SS and FF, SLVT share, the scan shift simulation on the final
 netlist, the four-state reset check and the risk-path report), writes the hand-off views
@@ -200,21 +202,20 @@ repository.
 
 ## Open items
 
-Nothing that the sign-off judges is open on release 1.1. Release 1.1 misses three of its own targets (area, setup and hold against 1.0); the second release run meets them on a layout that misses the requirements' clock skew at SS, so it is not released. Both are listed below with the limits of what was run:
+Nothing that the sign-off judges is open on release 1.2, and it meets every target of the
+requirements. It misses one release target (setup against release 1.0), and these limits of
+what was run stand:
 
 | Item | Status |
 |---|---|
-| DRC coverage | The deck runs on a sample of 66 of the die's 330 windows. On the release 1.1 layout five draws passed (the whole run's and `--seed 2` to `--seed 5`), which `scripts/drc_windows.py` counts as 166 distinct windows; the other 164 were not checked. Release 1.0 had two draws, 132 windows. |
+| DRC coverage | The deck runs on a sample of 66 of the die's 330 windows. On the release 1.2 layout three draws passed (the whole run's, `--seed 2` and `--seed 3`), which `scripts/drc_windows.py` counts as 128 distinct windows; the other 202 were not checked. Release 1.1 had five draws (166 windows). |
 | SRAM views | The store and report buffer macros are the kit's abstract views (fixed read time, setup and hold, one view for every corner, no layout, 4 mW each), so paths into and out of them, the power and the static drop are estimates. |
-| Hold margin at the top | Hold is met by +3.8 ps at FF inside the block (release 1.1; 9.8 ps in 1.0). Flat timing of a block inside its top can read a few ps worse, so the SoC's own flat run must check the paths into and out of each copy (integration guide, section Hand-off views). |
-| Mutant survivors | Release 1.0: 3 of 30 survived (`u_extractor.keep_2`, a lane reset seen only through `u_store.compare_valid`, a lane's `a_group` bit); its README said that tb/README.rst traced them, which it did not. On the 1.1 RTL, 4 of 30 and 1 of 20 in control logic survive (`keep_2`, the `compare_valid` reset, and three in the report buffer's clock gates that change only its clock pins while a port is idle); tb/README.rst, section Mutant survivors, traces each. |
+| Hold margin at the top | Hold is met by +11.9 ps at FF inside the block. Flat timing of a block inside its top can read a few ps worse, so the SoC's own flat run must check the paths into and out of each copy (integration guide, section Hand-off views). |
+| Mutant survivors | On the release 1.2 RTL, 3 of 30 and 1 of 20 in control logic survive: `u_extractor.keep_2` stuck at 0, the report buffer's read gate enable stuck at 1, and a lane reset and `write_open` stuck in the report buffer's write gate enable, the last two changing only its clock pin while a port is idle; tb/README.rst, section Mutant survivors, traces the same kinds on the 1.1 RTL. |
+| Bench harness | The late invalidation bench repeats the slot reuse bench's clocks, port wiring and register tasks (about 110 lines, found by `duplicates`); each bench is a top of its own in the sign-off's extra benches, and no shared include was written. |
+| Late invalidation bench | The round start case sweeps only a write that clears ENABLE. A write that changes the AID one edge before the round start and one on the start edge look the same at the ports, so that variant is not swept. |
 | Reset distribution | A registered copy of the core reset for each unit was prepared against sign-off run 1's worst paths but not taken: it moves the core's release by a cycle, which the bench's reset model rejects, and the closure run's worst paths are elsewhere (runs/rtl-freeze.rst, runs/closure-setup.rst). |
 | Flat timing across a hierarchy | not applicable: the design is one flat level |
-| Release 1.1 run | Signed off and released (runs/release-1.1.rst). Made in one build folder that started empty, in three parts: after its ECO stage (one endpoint at -0.9 ps) and after its first sign-off (`electrical` and `clocks` failed), the flow was changed and `make signoff` redid the stages whose inputs had changed (runs/release-1.1.rst). |
-| Release 1.1 area | **Missed** by release 1.1: 7,867 um2 of standard cells at sign-off against the 7,700 um2 target (8,190 in 1.0). Three attempts: power recovery by `repair_timing -recover_power` did not finish a pass in 20 minutes; the kit flow's area script mapped more logic (runs/release-1.1-trials.rst); the kit's small cells (476936d) gave 6,993 um2 at sign-off in the second release run, whose layout fails the clock skew (below), so no released layout has it yet. |
-| Release 1.1 SRAM clocks | The gated SRAM clocks arrive with the late registers (the latest sink at FF on the routed trial), so the SRAM inputs still take hold buffers. An earlier SRAM clock needs a branch of its own from the tree's upper levels (runs/release-1.1-trials.rst). |
-| Release 1.1 ECO | The ECO's detailed route met DRT-1231 on a pin of an untouched net twice in the release run and routed in its third attempt (`flow/eco_route.sh`); in the second release run it met it once (`g_engine[1].u_givens.matrix[726]_reg/SE`) and routed in its second. Each attempt finds one more such pin, each costing a route of about 20 minutes, and the stage stops after four; a fourth attempt that routes every net again from its guides was written but not run or committed. |
-| Release 1.1 hold | **Missed** by release 1.1 against release 1.0: +3.8 ps at FF against +9.8 ps (a pass of the sign-off's 0 ps); the fix stage's clock buffer move made the `cmp_new` clocks earlier and nothing repaired hold after it. The timing round after the fix stage (3840440) read +11.1 ps on its own extraction of release 1.1's layout (trial 4, not signed off) and gave +11.7 ps at sign-off in the second release run, whose layout fails the clock skew. |
-| Flow code | `flow/eco.tcl` and `flow/eco_fix.tcl` repeated each other's net signatures, legalisation and rewiring; the three stages on the routed database now share them in `flow/eco_common.tcl` (3840440), first run in the second release run. |
-| Release 1.1 setup | **Missed** by release 1.1 against release 1.0: +4.8 ps at SS against +12.7 ps (a pass of the sign-off's 0 ps): the ECO's slew buffer on the core reset's fan-out drove a long wire that the ECO could not see. The timing round read +21.4 ps on its own extraction of release 1.1's layout (trial 4, not signed off), and the second release run ended at +21.4 ps at sign-off, after the round buffered six of the ECO's delay cells that drove long wires (one path at -123.8 ps), on a layout that fails the clock skew. |
-| Release 1.1 clock skew | The second release run's layout has 102.6 ps of skew at SS against 80 ps (`scripts/clock_tree_report.tcl`; 73.0 ps at FF). The reset synchronizer's own early branch came out 10.8 ps before the next sink once routed (the clock tree stage estimated it 8 ps before the earliest register), the fix stage's move of a third-level clock buffer made `u_regs.u_req_sync.meta_reg` early, and without both the skew is still 83.2 ps: four SRAM clock pins (bank 1 slices 1 and 2, bank 2 slices 1 and 2) arrive at 303.5 to 321.1 ps, against 292.2 ps for the latest register and 281 to 295 ps for the other seven SRAM pins. A later synchronizer clock costs the reset fan-out its setup (+0.4 ps with RVT branch buffers). The clock tree stage has to balance the SRAM branches and choose the synchronizer's branch on routed figures; not tried. |
+| ECO detailed route | The ECO's detailed route has met DRT-1231 (a pin with no access point) on a pin of an untouched net in earlier runs and routed on a later attempt (`flow/eco_route.sh`, up to four). In the release 1.2 run it met it once (`u_sequencer.pending[3]_reg/SE`) and routed in its second attempt. |
+| Release 1.2 setup | **Missed**: +5.6 ps at SS at sign-off against release 1.0's +12.7 ps (a pass of the sign-off's 0 ps). The worst path is the input `mac_desc_ready` into `mac_desc_valid_raw_reg` within the MAC's 424 ps budget; the worst register path reads +9.6 ps, from `cmp_old` (the latest clock) through an ECO delay cell into the change monitor (the earliest clock). The timing round repaired to 20 ps on its estimate and read +9.6 ps once routed; no further round was run (runs/release-1.2.rst). Release 1.1 missed the same target after three attempts. |
+| Release 1.1 | Release 1.1 (0fa7aa1) missed its area, setup and hold targets, each after three attempts (runs/release-1.1-trials.rst, runs/release-1.1-second-run.rst); release 1.2 meets area and hold. Its second release run missed the requirements' clock skew at SS (102.6 ps) with release 1.1's clock tree stage; release 1.2's stage meets it (72.7 ps). |
