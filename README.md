@@ -73,7 +73,7 @@ that ends `make signoff SIGNOFF_ARGS=--record` at e4243fc, whose main figures ar
 | Target | Limit | Release 1.2 | Release 1.1 |
 |---|---|---|---|
 | Throughput: four MU two-column reports stored | 2,400 cycles at two engines | 1,995 cycles | 1,995 cycles |
-| Testbench runs | all pass | all pass on the RTL, and on the synthesized and final netlists (`bench`, `gatesim`); the late invalidation bench's three cases pass at one, two and three engines | all pass |
+| Testbench runs | all pass | all pass on the RTL, and on the synthesized and final netlists (`bench`, `gatesim`); the late invalidation bench's three cases pass at two and three engines | all pass |
 | Line and branch coverage | 90% | 99.2% and 98.8% (938 of 946 lines, 425 of 430 branches) | 99.2% and 98.8% |
 | Mutants caught | 26 of 30 and 14 of 20 | 27 of 30 (one more proved equivalent) and 19 of 20 (survivors under Open items) | 26 of 30 and 19 of 20 |
 | Core clock, setup | 941 ps at SS | +5.6 ps at SS, an input port path (`mac_desc_ready` into `mac_desc_valid_raw_reg`); registers alone +9.6 ps (the flow's final extraction, `cmp_old[157]` into the change monitor); shift mode +815.0 ps | +4.8 ps |
@@ -87,8 +87,8 @@ that ends `make signoff SIGNOFF_ARGS=--record` at e4243fc, whose main figures ar
 | Clock pin slew at TT | 60 ps | 50.9 ps (`cmp_new[131]`) | 46.4 ps |
 | SLVT share of cells | 32% | 3.5% (1,887 of 54,378 standard cells) | 1.6% |
 | Static IR drop per rail | 3% | 1.13% on VDD (7.9 mV), 1.85% on VSS (12.9 mV); each SRAM macro at its Liberty power plus 4 mW (an estimate) | 1.13% and 1.49% |
-| Power | (reported) | 54.3 mW at TT on the workload run, of which 40 mW the sign-off adds at 4 mW a macro (an estimate) | 55.4 mW |
-| Outline | 3:2 die at 53% starting utilization, at most 29,810.1 um2 | die 211.410 x 140.940 um, core 200.610 x 130.140 um (the frozen RTL's 53%), this netlist's synthesized cells at 47.32% of the core, used at the end | same outline |
+| Power | (reported) | 54.3 mW at TT on the workload run: 9.7 mW in the standard cells, 4.6 mW from the SRAM macros' Liberty and 40 mW that the sign-off adds at 4 mW a macro (an estimate) | 55.4 mW |
+| Outline | 3:2 die at 53% starting utilization, at most 29,810.1 um2 | die 211.410 x 140.940 um, core 200.610 x 130.140 um (the frozen RTL's 53%), this netlist's synthesized cells fill 47.32% of the core | same outline |
 | Scan chains | eight, one clock each | 8 chains (chains 0 to 6 of 1,022 or 1,023 flops on `clk_core`, 82 on `clk_reg`, 7,240 flops), shift simulation passes on the final netlist | same counts |
 | Control outputs after each reset | never unknown | no unknown in the four-state simulation | same |
 | CI time | about 20 minutes | 12.9 minutes in a clean clone beside the release 1.2 run's detailed route (commit e4243fc) | 12.6 minutes |
